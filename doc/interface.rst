@@ -478,8 +478,10 @@ even if the frame had already finished in full.
 
 Both resets are asynchronous inputs, synchronized in each clock domain, and
 every register has a synchronous reset or none. Each reset must be held low
-for at least 8 ``pclk`` cycles (80 ns), with both clocks running. After a
-reset ends, its domain accepts a transfer on the next cycle, and the edges
+for at least 8 ``pclk`` cycles (80 ns), with both clocks running. An
+access that starts in the first cycle after a reset ends completes
+normally, with wait states while the synchronized reset is still
+asserted. The edges
 of every crossing into or out of it are ignored until the synchronizers
 have settled. A reset never creates a start, abort or done.
 

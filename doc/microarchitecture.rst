@@ -96,6 +96,13 @@ write manager and fills the other one.
 The walker raises ``frame_done`` when it has streamed every tile, or after
 an abort once the current tile is streamed, and every unit behind it is
 empty: no queued or dispatched pixel, no pixel in the reorder buffer or
-packer, no read burst outstanding and no write response outstanding.
+packer, no read burst outstanding and no write response outstanding. The
+top combines these as ``pixel_path_idle`` and ``fill_idle``.
+
+A tile has started when its first pixel is streamed. After an abort, fill
+commands may remain for tiles that were planned but never started. Once the
+pixel path is idle, the walker pulses ``fill_flush``, and the fill unit
+drops every command that it holds, accepts and discards the data of every
+read burst already issued, and then reports ``fill_idle``.
 ``cfg_cdc`` then drops the frame-active level, at least 32 cycles after
 raising it.

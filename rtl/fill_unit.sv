@@ -8,7 +8,7 @@ module fill_unit
 (
   input  logic          clk,
   input  logic          rst,
-  input  logic          abort,
+  input  logic          flush,
   input  logic          cmd_valid,
   input  fill_cmd_t     cmd,
   output logic          cmd_ready,

@@ -25,7 +25,9 @@ module tile_walker
   output logic                  fill_cmd_valid,
   output fill_cmd_t             fill_cmd,
   input  logic                  fill_cmd_ready,
-  input  logic                  downstream_idle,
+  output logic                  fill_flush,
+  input  logic                  pixel_path_idle,
+  input  logic                  fill_idle,
   output logic                  frame_done,
   output logic                  busy
 );
