@@ -3,9 +3,9 @@
 .. Units of the warp engine and the handshakes between them
 .. ------------------------------------------------------------------
 
-============================
+=============================
 warp_engine microarchitecture
-============================
+=============================
 
 The engine is a chain of units in the ``clk`` domain, fed by a register file
 in the ``pclk`` domain. The types named here are those of the package
