@@ -19,4 +19,625 @@ module probe_lane
   output logic         idle
 );
 
+  // ----------------------------------------------------------------
+  // Helpers
+  // ----------------------------------------------------------------
+
+  // Clamp of the texel pair (c, c + 1) to the image, then to the window.
+  // Every compare is made on c itself so that they run side by side
+  // instead of in series. Returns {changed, c + 1 clamped, c clamped},
+  // with the low five bits of each coordinate.
+  function automatic logic [10:0] clamp_pair(
+    input logic signed [18:0] value,
+    input logic [12:0]        limit,
+    input logic [12:0]        first,
+    input logic signed [13:0] first_before,
+    input logic [12:0]        last
+  );
+    logic signed [18:0] limit_value;
+    logic signed [18:0] first_value;
+    logic signed [18:0] last_value;
+    logic               window_after_image;
+    logic               image_below_window;
+    logic               image_above_window;
+    logic [4:0]         next_bits;
+    logic [4:0]         image0;
+    logic [4:0]         image1;
+    logic               below0;
+    logic               below1;
+    logic               above0;
+    logic               above1;
+    logic [4:0]         clamped0;
+    logic [4:0]         clamped1;
+
+    limit_value = signed'({6'd0, limit});
+    first_value = signed'({6'd0, first});
+    last_value = signed'({6'd0, last});
+    window_after_image = first != 13'd0;
+    image_below_window = limit < first;
+    image_above_window = limit > last;
+    next_bits = value[4:0] + 5'd1;
+
+    // first clamp, to the image
+    image0 = value[4:0];
+    if (value < 19'sd0) begin
+      image0 = 5'd0;
+    end else if (value > limit_value) begin
+      image0 = limit[4:0];
+    end
+    image1 = next_bits;
+    if (value < -19'sd1) begin
+      image1 = 5'd0;
+    end else if (value >= limit_value) begin
+      image1 = limit[4:0];
+    end
+
+    // second clamp, to the window
+    below0 = window_after_image && (image_below_window || value < first_value);
+    below1 = window_after_image && (image_below_window || value < 19'(first_before));
+    above0 = image_above_window && value > last_value;
+    above1 = image_above_window && value >= last_value;
+    clamped0 = image0;
+    if (below0) begin
+      clamped0 = first[4:0];
+    end else if (above0) begin
+      clamped0 = last[4:0];
+    end
+    clamped1 = image1;
+    if (below1) begin
+      clamped1 = first[4:0];
+    end else if (above1) begin
+      clamped1 = last[4:0];
+    end
+    return {below0 || below1 || above0 || above1, clamped1, clamped0};
+  endfunction
+
+  // left * (256 - fraction) + right * fraction
+  function automatic logic [15:0] blend_texels(
+    input logic [7:0] left,
+    input logic [7:0] right,
+    input logic [7:0] fraction
+  );
+    logic signed [8:0]  difference;
+    logic signed [17:0] term;
+    logic signed [17:0] total;
+    difference = signed'({1'b0, right}) - signed'({1'b0, left});
+    term = difference * signed'({1'b0, fraction});
+    total = signed'({2'd0, left, 8'd0}) + term;
+    return total[15:0];
+  endfunction
+
+  // (top * (256 - fraction) + bottom * fraction) >> 8
+  function automatic logic [15:0] blend_rows(
+    input logic [15:0] top,
+    input logic [15:0] bottom,
+    input logic [7:0]  fraction
+  );
+    logic signed [16:0] difference;
+    logic signed [25:0] term;
+    logic signed [25:0] total;
+    difference = signed'({1'b0, bottom}) - signed'({1'b0, top});
+    term = difference * signed'({1'b0, fraction});
+    total = signed'({2'd0, top, 8'd0}) + term;
+    return total[23:8];
+  endfunction
+
+  // ----------------------------------------------------------------
+  // L0 probe register
+  // ----------------------------------------------------------------
+
+  logic                     probe_valid;
+  logic                     probe_background;
+  logic                     probe_last;
+  logic [2:0]               probe_index;
+  logic [2:0]               probe_final;
+  logic [3:0]               probe_count;
+  logic [TAG_W-1:0]         probe_tag;
+  logic [31:0]              probe_color;
+  logic signed [POS_W-1:0]  probe_u;
+  logic signed [POS_W-1:0]  probe_v;
+  logic signed [STEP_W-1:0] probe_step_u;
+  logic signed [STEP_W-1:0] probe_step_v;
+  logic [COORD_W-1:0]       window_left;
+  logic [COORD_W-1:0]       window_right;
+  logic [COORD_W-1:0]       window_top;
+  logic [COORD_W-1:0]       window_bottom;
+  logic signed [COORD_W:0]  window_left_before;
+  logic signed [COORD_W:0]  window_top_before;
+  logic [12:0]              column_limit;
+  logic [12:0]              row_limit;
+  logic                     job_take;
+  logic [2:0]               job_final;
+  logic                     probe_read;
+
+  assign job_ready = !probe_valid || probe_last;
+  assign job_take = job_valid && job_ready;
+  assign probe_read = probe_valid && !probe_background;
+
+  // A count outside 1 to 8 runs eight probes, as the tables treat it
+  always_comb begin
+    job_final = job.n[2:0] - 3'd1;
+    if (job.background) begin
+      job_final = 3'd0;
+    end else if (job.n == 4'd0 || job.n > 4'd8) begin
+      job_final = 3'd7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probe_valid <= 1'b0;
+    end else if (job_ready) begin
+      probe_valid <= job_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      probe_background   <= job.background;
+      probe_last         <= job_final == 3'd0;
+      probe_index        <= 3'd0;
+      probe_final        <= job_final;
+      probe_count        <= job.background ? 4'd1 : job.n;
+      probe_tag          <= job.tag;
+      probe_color        <= job.color;
+      probe_u            <= job.p0_u;
+      probe_v            <= job.p0_v;
+      probe_step_u       <= job.step_u;
+      probe_step_v       <= job.step_v;
+      window_left        <= job.win_u0;
+      window_right       <= job.win_u0 + COORD_W'(31);
+      window_top         <= job.win_v0;
+      window_bottom      <= job.win_v0 + COORD_W'(31);
+      window_left_before <= signed'({1'b0, job.win_u0}) - 14'sd1;
+      window_top_before  <= signed'({1'b0, job.win_v0}) - 14'sd1;
+      column_limit       <= job.src_w - 13'd1;
+      row_limit          <= job.src_h - 13'd1;
+    end else if (probe_valid && !probe_last) begin
+      probe_last         <= probe_index + 3'd1 == probe_final;
+      probe_index        <= probe_index + 3'd1;
+      probe_u            <= probe_u + POS_W'(probe_step_u);
+      probe_v            <= probe_v + POS_W'(probe_step_v);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // L1 clamp and bank addresses
+  // ----------------------------------------------------------------
+
+  logic signed [18:0] column0;
+  logic signed [18:0] row0;
+  logic [10:0]        columns;
+  logic [10:0]        rows;
+  logic [4:0]         column0_clamped;
+  logic [4:0]         column1_clamped;
+  logic [4:0]         row0_clamped;
+  logic [4:0]         row1_clamped;
+  logic               clamped;
+  logic [3:0][7:0]    read_address;
+
+  assign column0 = 19'(probe_u >>> 8);
+  assign row0 = 19'(probe_v >>> 8);
+
+  assign columns = clamp_pair(column0, column_limit, window_left, window_left_before, window_right);
+  assign rows = clamp_pair(row0, row_limit, window_top, window_top_before, window_bottom);
+
+  assign column0_clamped = columns[4:0];
+  assign column1_clamped = columns[9:5];
+  assign row0_clamped = rows[4:0];
+  assign row1_clamped = rows[9:5];
+  assign clamped = columns[10] || rows[10];
+
+  // Bank 2 * row parity + column parity serves the corner of that parity.
+  // When both columns (or rows) clamp to one texel, the other bank's word
+  // is read and dropped by the corner mux.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_address
+    logic [4:0] row_pick;
+    logic [4:0] column_pick;
+
+    assign row_pick = (row0_clamped[0] == bank[1]) ? row0_clamped : row1_clamped;
+    assign column_pick = (column0_clamped[0] == bank[0]) ? column0_clamped : column1_clamped;
+    assign read_address[bank] = {row_pick[4:1], column_pick[4:1]};
+  end
+
+  // ----------------------------------------------------------------
+  // Bank pins and banks
+  // ----------------------------------------------------------------
+
+  logic [3:0]        bank_enable;
+  logic [3:0]        bank_write;
+  logic [3:0][7:0]   bank_address;
+  logic [3:0][31:0]  bank_data;
+  logic [3:0][31:0]  bank_read_data;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        bank_enable[bank] <= 1'b0;
+        bank_write[bank]  <= 1'b0;
+      end else begin
+        bank_enable[bank] <= fill.we || probe_read;
+        bank_write[bank]  <= fill.we;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_address[bank] <= fill.we ? fill.addr : read_address[bank];
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill.we) begin
+        bank_data[bank] <= fill.data[32*bank +: 32];
+      end
+    end
+
+    sram_256x32 texels (
+      .clk   (clk),
+      .ce    (bank_enable[bank]),
+      .we    (bank_write[bank]),
+      .addr  (bank_address[bank]),
+      .wdata (bank_data[bank]),
+      .rdata (bank_read_data[bank])
+    );
+  end
+
+  // Fills and probe reads share the bank pins
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(fill.we && probe_read));
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // L1 register, beside the bank pins
+  // ----------------------------------------------------------------
+
+  logic              issue_valid;
+  logic              issue_background;
+  logic              issue_last;
+  logic [2:0]        issue_index;
+  logic [3:0]        issue_count;
+  logic [TAG_W-1:0]  issue_tag;
+  logic [31:0]       issue_color;
+  logic [7:0]        issue_fraction_u;
+  logic [7:0]        issue_fraction_v;
+  logic [3:0]        issue_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+      clamp       <= 1'b0;
+    end else begin
+      issue_valid <= probe_valid;
+      clamp       <= probe_read && clamped;
+    end
+  end
+
+  // Background fractions are zeroed so that unread banks never reach
+  // the filter, even as X in simulation.
+  always_ff @(posedge clk) begin
+    issue_background <= probe_background;
+    issue_last       <= probe_last;
+    issue_index      <= probe_index;
+    issue_count      <= probe_count;
+    issue_tag        <= probe_tag;
+    issue_color      <= probe_color;
+    issue_fraction_u <= probe_background ? 8'd0 : probe_u[7:0];
+    issue_fraction_v <= probe_background ? 8'd0 : probe_v[7:0];
+    issue_select     <= {row1_clamped[0], row0_clamped[0], column1_clamped[0], column0_clamped[0]};
+  end
+
+  // ----------------------------------------------------------------
+  // L2 bank read and corner mux
+  // ----------------------------------------------------------------
+
+  // The pins are registered, so the macros sample them one cycle after
+  // L1 and the access control waits that cycle beside them.
+  logic              access_valid;
+  logic              access_background;
+  logic              access_last;
+  logic [2:0]        access_index;
+  logic [3:0]        access_count;
+  logic [TAG_W-1:0]  access_tag;
+  logic [31:0]       access_color;
+  logic [7:0]        access_fraction_u;
+  logic [7:0]        access_fraction_v;
+  logic [3:0]        access_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_background <= issue_background;
+    access_last       <= issue_last;
+    access_index      <= issue_index;
+    access_count      <= issue_count;
+    access_tag        <= issue_tag;
+    access_color      <= issue_color;
+    access_fraction_u <= issue_fraction_u;
+    access_fraction_v <= issue_fraction_v;
+    access_select     <= issue_select;
+  end
+
+  // Corners in the order t00, t10, t01, t11
+  logic              texel_valid;
+  logic              texel_last;
+  logic [2:0]        texel_index;
+  logic [3:0]        texel_count;
+  logic [TAG_W-1:0]  texel_tag;
+  logic [7:0]        texel_fraction_u;
+  logic [7:0]        texel_fraction_v;
+  logic [3:0][31:0]  texel;
+  logic [3:0][1:0]   corner_bank;
+
+  assign corner_bank[0] = {access_select[2], access_select[0]};
+  assign corner_bank[1] = {access_select[2], access_select[1]};
+  assign corner_bank[2] = {access_select[3], access_select[0]};
+  assign corner_bank[3] = {access_select[3], access_select[1]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      texel_valid <= 1'b0;
+    end else begin
+      texel_valid <= access_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    texel_last       <= access_last;
+    texel_index      <= access_index;
+    texel_count      <= access_count;
+    texel_tag        <= access_tag;
+    texel_fraction_u <= access_fraction_u;
+    texel_fraction_v <= access_fraction_v;
+  end
+
+  for (genvar corner = 0; corner < 4; corner++) begin : g_corner
+    always_ff @(posedge clk) begin
+      if (access_background) begin
+        texel[corner] <= access_color;
+      end else begin
+        texel[corner] <= bank_read_data[corner_bank[corner]];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // L3 horizontal products
+  // ----------------------------------------------------------------
+
+  logic              horizontal_valid;
+  logic              horizontal_last;
+  logic [2:0]        horizontal_index;
+  logic [3:0]        horizontal_count;
+  logic [TAG_W-1:0]  horizontal_tag;
+  logic [7:0]        horizontal_fraction_v;
+  logic [3:0][15:0]  horizontal_top;
+  logic [3:0][15:0]  horizontal_bottom;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      horizontal_valid <= 1'b0;
+    end else begin
+      horizontal_valid <= texel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    horizontal_last       <= texel_last;
+    horizontal_index      <= texel_index;
+    horizontal_count      <= texel_count;
+    horizontal_tag        <= texel_tag;
+    horizontal_fraction_v <= texel_fraction_v;
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_horizontal
+    always_ff @(posedge clk) begin
+      horizontal_top[channel]    <= blend_texels(texel[0][8*channel +: 8], texel[1][8*channel +: 8], texel_fraction_u);
+      horizontal_bottom[channel] <= blend_texels(texel[2][8*channel +: 8], texel[3][8*channel +: 8], texel_fraction_u);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // L4 vertical blend
+  // ----------------------------------------------------------------
+
+  logic              blend_valid;
+  logic              blend_first;
+  logic              blend_last;
+  logic [3:0]        blend_count;
+  logic [TAG_W-1:0]  blend_tag;
+  logic [7:0]        blend_weight;
+  logic [3:0][15:0]  blend_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blend_valid <= 1'b0;
+    end else begin
+      blend_valid <= horizontal_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    blend_first  <= horizontal_index == 3'd0;
+    blend_last   <= horizontal_last;
+    blend_count  <= horizontal_count;
+    blend_tag    <= horizontal_tag;
+    blend_weight <= gauss_weight(horizontal_count, horizontal_index);
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_vertical
+    always_ff @(posedge clk) begin
+      blend_value[channel] <= blend_rows(horizontal_top[channel], horizontal_bottom[channel], horizontal_fraction_v);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // L5 Gaussian weight
+  // ----------------------------------------------------------------
+
+  logic              weighted_valid;
+  logic              weighted_first;
+  logic              weighted_last;
+  logic [3:0]        weighted_count;
+  logic [TAG_W-1:0]  weighted_tag;
+  logic [3:0][23:0]  weighted_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weighted_valid <= 1'b0;
+    end else begin
+      weighted_valid <= blend_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weighted_first <= blend_first;
+    weighted_last  <= blend_last;
+    weighted_count <= blend_count;
+    weighted_tag   <= blend_tag;
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_weight
+    always_ff @(posedge clk) begin
+      weighted_value[channel] <= blend_value[channel] * blend_weight;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // L6 accumulate
+  // ----------------------------------------------------------------
+
+  logic              accumulate_done;
+  logic [16:0]       accumulate_norm;
+  logic [TAG_W-1:0]  accumulate_tag;
+  logic [3:0][26:0]  accumulator;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accumulate_done <= 1'b0;
+    end else begin
+      accumulate_done <= weighted_valid && weighted_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (weighted_valid && weighted_last) begin
+      accumulate_norm <= norm_factor(weighted_count);
+      accumulate_tag  <= weighted_tag;
+    end
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_accumulate
+    always_ff @(posedge clk) begin
+      if (weighted_valid) begin
+        if (weighted_first) begin
+          accumulator[channel] <= 27'(weighted_value[channel]);
+        end else begin
+          accumulator[channel] <= accumulator[channel] + 27'(weighted_value[channel]);
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // L7 and L8 normalize
+  // ----------------------------------------------------------------
+
+  // The 27 x 17 product is split at accumulator bit 14. The low 14 bits
+  // of the lower half are dropped because nothing is added below them.
+  logic              product_valid;
+  logic [TAG_W-1:0]  product_tag;
+  logic [3:0][16:0]  product_lower;
+  logic [3:0][29:0]  product_upper;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= accumulate_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_tag <= accumulate_tag;
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_product
+    logic [30:0] lower;
+
+    assign lower = accumulator[channel][13:0] * accumulate_norm;
+
+    always_ff @(posedge clk) begin
+      product_lower[channel] <= lower[30:14];
+      product_upper[channel] <= accumulator[channel][26:14] * accumulate_norm;
+    end
+  end
+
+  // Sum shifted right by 14, with the rounding 2^31 as 2^17
+  logic              scaled_valid;
+  logic [TAG_W-1:0]  scaled_tag;
+  logic [3:0][11:0]  scaled_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scaled_valid <= 1'b0;
+    end else begin
+      scaled_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scaled_tag <= product_tag;
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_scale
+    logic [29:0] total;
+
+    assign total = product_upper[channel] + 30'(product_lower[channel]) + 30'd131072;
+
+    always_ff @(posedge clk) begin
+      scaled_value[channel] <= total[29:18];
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // L9 saturate and result
+  // ----------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= scaled_valid;
+    end
+  end
+
+  logic [3:0][7:0] saturated;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_saturate
+    assign saturated[channel] = (scaled_value[channel] > 12'd255) ? 8'd255 : scaled_value[channel][7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    result.tag  <= scaled_tag;
+    result.rgba <= saturated;
+  end
+
+  // ----------------------------------------------------------------
+  // Status
+  // ----------------------------------------------------------------
+
+  assign bank_idle = !probe_read && !(issue_valid && !issue_background);
+
+  assign idle = !(probe_valid || issue_valid || access_valid || texel_valid
+                  || horizontal_valid || blend_valid || weighted_valid
+                  || accumulate_done || product_valid || scaled_valid
+                  || result_valid || (|bank_enable));
+
 endmodule
