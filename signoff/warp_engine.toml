@@ -1,0 +1,76 @@
+# ------------------------------------------------------------------
+# warp_engine.toml
+# Sign-off configuration of the warp engine block
+# ------------------------------------------------------------------
+
+include = "signoff/warp_engine.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb   = "build/flow/results/6_final.odb"
+gds   = "build/flow/results/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "func_aged"
+sdc  = ["constraints/func_aged.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func", "func_aged"]
+reason = "asynchronous reset inputs, synchronized in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.start_toggle", "u_cfg_cdc.abort_toggle", "u_cfg_cdc.frame_active"]
+reason = "start and abort toggles into clk, frame-active level into pclk"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_regs.view_regs*", "u_regs.canvas_regs*"]
+gated_by = ["u_cfg_cdc.u_capture_gate"]
+reason   = "descriptors are held while the capture is pending and taken on the synchronized start"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["clamp_count*", "pixel_count*", "frame_error"]
+reason = "frame results are stable while the frame-active level is low and taken at done"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement"
