@@ -1,0 +1,223 @@
+.. ------------------------------------------------------------------
+.. flow.rst
+.. Implementation flow from RTL to placed database
+.. ------------------------------------------------------------------
+
+====================
+warp_engine flow
+====================
+
+The block is synthesized by OpenROAD-flow-scripts and then placed by the
+project's own OpenROAD stages in ``flow/``. Each stage is a plain Tcl script
+that reads the database of the stage before it, finds its objects by query
+and writes a database of its own. All products go to ``build/flow/rtl/``.
+The stages run in the order of the table below, and ``make place`` runs them
+all.
+
+1 Stages
+========
+
+The stages and what each one writes are listed below.
+
+=========================== ===================== ============================================
+Stage                       Script                Writes
+=========================== ===================== ============================================
+Synthesis                   ``flow/config.mk``    ``synth.v``, ``reports/synth_stat.txt``
+Floorplan                   ``floorplan.tcl``     ``2_1_floorplan.odb``, ``reports/floorplan.txt``
+Macro placement             ``macro_place.tcl``   ``2_2_macro_place.odb``
+Pins                        ``pins.tcl``          ``2_3_pins.odb``
+Power grid                  ``pdn.tcl``           ``2_4_pdn.odb``
+Taps and end caps           ``tapcell.tcl``       ``2_5_tapcell.odb``
+Scan replacement            ``scan.tcl``          ``2_6_scan.odb``, ``reports/scan.txt``
+Global placement            ``global_place.tcl``  ``3_1_global_place.odb`` and ``.def``
+Timing repair               ``repair.tcl``        ``3_2_repair.odb``
+Detailed placement          ``detail_place.tcl``  ``3_3_detail_place.odb`` and ``.def``,
+                                                  ``reports/setup_slow.rpt``, ``cells.txt``
+=========================== ===================== ============================================
+
+A stage is run again when the content of one of its inputs changes, which
+includes the database before it, its script, ``flow/settings.tcl`` and, for
+the timed stages, the constraints. The Makefile keeps a hash of these inputs
+for every stage in ``build/flow/rtl/stamps/``, so a changed date alone
+rebuilds nothing. Logs are written to ``build/flow/rtl/logs/``. All runs use
+eight threads, because placement and repair give repeatable results only at
+a fixed thread count.
+
+Synthesis maps to the slow (WC) Liberty views with RVT as the first
+threshold voltage, followed by LVT and SLVT. DFFHQx4 is placed on the
+don't-use list because it has no scan twin. The RTL is read by the slang
+frontend, since it uses packages and packed structures.
+
+The timed stages load the slow (SS) and fast (FF) corners together and the
+``func_aged`` constraints. The SRAM macros have a typical view only, which
+is loaded into both corners.
+
+Global placement is routability-driven. In timing-driven mode the placer
+repairs and rebuffers the whole netlist at every timing iteration, and on
+the full netlist the first iteration had not ended after 40 minutes, with
+its changes kept or virtual. ``repair.tcl`` therefore repairs timing on the
+placed result, at both corners. The setting ``timing_driven_place`` turns
+the mode back on. Hold is not repaired before the clock trees are built,
+because ideal clocks give no useful hold figures.
+
+2 Floorplan
+===========
+
+2.1 Outline
+-----------
+
+The die is a rectilinear L, drawn as a six-vertex polygon. Its bounding box
+is W x H with W = 1.5 H, and the north-east corner of 0.4 W x 0.5 H is
+removed. The core is the die less a margin m of 2.16 um on every side, so
+its area is (1.5 H - 2m)(H - 2m) - 0.3 H^2. Routing obstructions on every
+layer and a placement blockage close the notch as well, because the global
+router and the grid generator work on the bounding box.
+
+The core is sized for 54% utilization by standard cells and macros. The cell
+area is measured on the synthesized netlist, with every flop counted at the
+area of its scan twin, and a further 10% is allowed for the buffers of
+timing repair and hold fixing. H is then solved from the core area and
+rounded up to 0.54 um, which is two rows and ten sites. The figures of the
+current netlist are given below.
+
+OUTLINE_TABLE
+
+2.2 Macros
+----------
+
+The macros are placed by region, as listed below. Banks are grouped by the
+lane index in their instance names.
+
+=============================== ============================ ===============
+Macros                          Region                       Orientation
+=============================== ============================ ===============
+Lane 0 banks (4 x 256x32)       west leg, north edge, row    MY R0 MY R0
+                                centred at x = 0.30 W
+Lane 1 banks (4 x 256x32)       west leg, west edge, row     MY R0 MY R0
+                                centred at y = 0.25 H
+Output buffers (2 x 64x256)     foot, packer channel         MY R0
+                                centred at x = 0.75 W
+=============================== ============================ ===============
+
+All macro pins lie on the west edge in R0, so MY turns a macro's pins to the
+east. Each row of banks is two pairs whose pins face a shared channel of
+8.64 um. A bank has 75 signal pins, so the channel carries 150, and holds
+the capture registers of both banks. The output buffers face a packer
+channel of 20 um, which carries 1,042 pins. That width follows from the
+vertical tracks that the pins turn into: M3, M5 and M7 give 1/0.036 +
+1/0.048 + 1/0.064 = 64 tracks per um, of which about 80% are free of power
+and blockage, so 1,042 pins need 1,042 / 51 = 20.4 um. The output buffers
+stand 10.8 um above the south core edge, so that the write manager and the
+AXI write pins have a strip below them.
+
+Every macro has a halo of 2.16 um, within which rows are cut. Soft
+blockages of 4.32 um keep logic out of both mouths of every channel.
+
+2.3 Pins
+--------
+
+The pins are spread evenly and in order over the spans below, given as
+fractions of W along the south edge and of H along the west edge. No pin is
+placed on the north or east edges or on the two edges of the notch.
+
+=============================================== ======== ==============
+Ports                                           Edge     Span
+=============================================== ======== ==============
+``clk``, ``rst_n``                              south    0.43 (clock root column)
+``axi_rd_*``                                    south    0.20 to 0.50
+``axi_wr_*``                                    south    0.52 to 0.98
+``pclk``, ``presetn``, ``apb_*``, ``irq``       west     0.60 to 0.90
+``scan_en``, ``scan_in``, ``scan_out``          west     0.52 to 0.58
+=============================================== ======== ==============
+
+South pins are on M5 and west pins on M4. The pin placer of this OpenROAD
+stops on the L-shaped die, so ``pins.tcl`` places every pin itself.
+
+2.4 Power grid
+--------------
+
+The grid is built of the layers below. M6 and M7 carry no straps, only the
+stacked vias from M5 to M8, and are left to signals and clock trunks.
+
+======== =================== ========= ========= ===================
+Layer    Use                 Width     Pitch     Connects to
+======== =================== ========= ========= ===================
+M1, M2   followpin rails     0.018 um  0.54 um   each other
+M5       ties                0.12 um   10.8 um   M2, M8
+M5       macro grids         0.12 um   2.16 um   macro M4 pins, M8
+M8       mesh                1.6 um    12.0 um   M5, M9
+M9       mesh, block pins    1.6 um    12.0 um   M8
+======== =================== ========= ========= ===================
+
+The vias from M5 to M8 use a cut pitch of 0.078 um and those from M8 to M9
+one of 0.114 um, because pdngen's default arrays break the V6 spacing rule
+and the GDS check of V8. M8 and M9 are given the resistances of the
+extraction rules (8.4e-3 and 8.9e-3), which the kit's technology leaves out,
+so that the grid analysis can run. The mesh pitch is still to be set by the
+IR analysis.
+
+2.5 Scan replacement
+--------------------
+
+Synthesis maps every flop to DFFHQN, and OpenROAD's own scan replacement
+fails on this kit. ``scan.tcl`` therefore rebuilds each DFFHQNx1 to x3 as
+SDFH of the same drive and threshold voltage. SI is tied to the flop's own
+QN, so a flop holds its state while shifting until the chains are stitched.
+
+SE is fed from ``scan_en`` through two levels of BUFx4, each driving 32
+loads, with the flops grouped in name order so that a group stays within one
+unit. A single net to all SE pins would make placement rebuild its Steiner
+tree at every resize of a flop, which stalled timing-driven placement of
+the full netlist for over 45 minutes. ``repair.tcl`` rebuilds the tree by
+placement, with the case analysis of ``scan_en`` lifted, because
+``repair_design`` passes over nets that a case value holds constant.
+
+3 Constraints
+=============
+
+The constraints are kept by mode in ``constraints/``. ``clocks.sdc`` holds
+the clocks, derates, limits, drivers and loads, and ``ports.sdc`` the port
+budgets and the asynchronous resets. Each mode file sets the periods, the
+case value of ``scan_en`` and its own exceptions, as listed below.
+
+=========== ================ =============== ========== ===================================
+Mode        clk / pclk (ps)  Cell derate     scan_en    Own constraints
+=========== ================ =============== ========== ===================================
+func        943 / 10000      0.95 / 1.05     0          crossings bounded to 943 ps
+func_aged   943 / 10000      0.95 / 1.092    0          as func
+shift       10000 / 10000    0.95 / 1.05     1          scan ports, 4000 ps in and out
+=========== ================ =============== ========== ===================================
+
+Net delays are derated by 0.95 and 1.05 in every mode. The SRAM macros take
+0.90 and 1.10, and 1.144 late in ``func_aged``. Every input is driven by a
+BUFx4 (``BUFx4_ASAP7_75t_R``), and every output drives 4 fF, which stands
+for one receiver and about 20 um of wire to the interconnect. The AXI
+budgets are 380 ps and the APB and interrupt budgets 5.5 ns, counted from
+the mean clock arrival at the registers.
+
+4 Checks
+========
+
+``make ci-place`` runs synthesis and the stages through global placement.
+It then reads every mode's constraints in a fresh session and fails on any
+warning while they are read (a name that matches nothing), on an
+unconstrained endpoint, an unclocked register, a loop, or a port without a
+delay that drives logic. It also fails on a macro that is not fixed, leaves
+the core, enters the notch, overlaps another or is rotated, and on a supply
+pin that is not connected or a grid that is broken. In ``shift``, OpenSTA
+passes no clock edge through an ICG whose SE is held high, so for this check
+the case value of ``scan_en`` is moved to the SE pins of the scan flops.
+``signoff run --early`` and ``scripts/check_floorplan.py`` follow.
+
+``scripts/check_floorplan.py`` holds the placed DEF to the floorplan: the
+L and its proportions, utilization of the L within 5 points of 54%, macro
+halos, regions and orientations (R0 or MY), the packer channel, pin edges,
+signal layers of M7 and below, the M8 and M9 mesh with no straps on M6 or
+M7, and scan replacement. ``--chains 0`` expects the chains to be
+unstitched, and ``--chains 12`` requires twelve chains balanced within one
+flop.
+
+5 Results
+=========
+
+RESULTS

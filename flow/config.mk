@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------
+# config.mk
+# ORFS synthesis settings of warp_engine
+# ------------------------------------------------------------------
+
+REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+export DESIGN_NAME     = warp_engine
+export DESIGN_NICKNAME = warp_engine
+export PLATFORM        = asap7
+
+export VERILOG_FILES  ?= $(REPO_DIR)/rtl/warp_pkg.sv \
+                         $(filter-out %/warp_pkg.sv,$(sort $(wildcard $(REPO_DIR)/rtl/*.sv)))
+export SDC_FILE       ?= $(REPO_DIR)/constraints/func_aged.sdc
+
+# ------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------
+
+export CORNER          = WC
+export ASAP7_USE_VT    = RVT LVT SLVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export SYNTH_REPEATABLE_BUILD = 1

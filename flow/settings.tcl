@@ -1,0 +1,136 @@
+# ------------------------------------------------------------------
+# settings.tcl
+# Floorplan, grid and placement settings by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site         asap7sc7p5t
+set row_height   0.270
+
+set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs    [list $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                       $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                       $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs   [list $platform_dir/lef/fakeram7_256x32.lef \
+                       $platform_dir/lef/fakeram7_64x256.lef]
+set macro_libs   [list $platform_dir/lib/NLDM/fakeram7_256x32.lib \
+                       $platform_dir/lib/NLDM/fakeram7_64x256.lib]
+
+set bank_master  fakeram7_256x32
+set obuf_master  fakeram7_64x256
+set tap_master   TAPCELL_ASAP7_75t_R
+
+# Drive strengths below x1, DFFHQx4 (no scan twin) and other clock gates
+set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+set target_utilization   0.54
+set repair_growth        0.10
+set aspect_ratio         1.5
+set notch_width          0.4
+set notch_height         0.5
+set core_margin          2.16
+set die_grid             0.54
+
+# ------------------------------------------------------------------
+# Macro placement
+# ------------------------------------------------------------------
+
+set macro_halo           2.16
+set bank_channel         8.64
+set bank_pair_gap        4.32
+set lane0_bank_x         0.30
+set lane1_bank_y         0.25
+set obuf_channel         20.0
+set obuf_south_gap       10.8
+set obuf_center_x        0.75
+set mouth_depth          4.32
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set pin_south_layer      M5
+set pin_west_layer       M4
+set pin_depth            0.192
+set pin_track_pitch      0.048
+set pin_track_offset     0.012
+
+# Spans as fractions of the bounding box from the south-west corner
+set axi_read_span        {0.20 0.50}
+set axi_write_span       {0.52 0.98}
+set clock_root_x         0.43
+set apb_span             {0.60 0.90}
+set scan_span            {0.52 0.58}
+
+# ------------------------------------------------------------------
+# Scan replacement
+# ------------------------------------------------------------------
+
+set scan_enable_buffer   BUFx4_ASAP7_75t_R
+set scan_enable_group    32
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set rail_width           0.018
+set rail_pitch           0.54
+set m5_strap_width       0.12
+set m5_strap_spacing     0.072
+set m5_strap_pitch       10.8
+set macro_strap_pitch    2.16
+set mesh_width           1.6
+set mesh_spacing         1.6
+set mesh_pitch           12.0
+set stack_cut_pitch      0.078
+set mesh_cut_pitch       0.114
+set m8_resistance        8.4e-3
+set m9_resistance        8.9e-3
+
+# ------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------
+
+set signal_layers        M2-M7
+set clock_layers         M2-M7
+set power_layers         {M1 M2 M5 M8 M9}
+
+# ------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------
+
+set tap_distance         25
+set port_buffer          BUFx4_ASAP7_75t_R
+set tie_ports            {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H}
+set place_density        0.65
+set timing_driven_place  0
+set setup_margin         0
+set max_repair_passes    10
+
+# ------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------
+
+set slow_libs {}
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                 OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                 SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt SS]
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt FF]
+  }
+}
+
+# Setup and repair follow func_aged, which adds the aging derate to func.
+if {![info exists sdc_file]} {
+  set sdc_file constraints/func_aged.sdc
+}
