@@ -187,8 +187,9 @@ crosses a 4 KB boundary. The order of read bursts is free.
 
 Each tile row is written as one burst of max(1, TW / 8) beats at the address
 of its first pixel, split in two at a 4 KB boundary. A row of fewer than 8
-pixels is written as one beat with the strobes of its own pixels only. A
-write never touches a byte outside the views' pixels. Bursts are issued in
+pixels is written as one beat with the strobes of its own pixels only.
+Strobes always cover whole pixels, and a write never touches a byte outside
+the views' pixels. Bursts are issued in
 tile order and the canvas is never read. AWVALID of a burst is asserted no
 later than WVALID of its first beat.
 
@@ -216,7 +217,8 @@ to the last write response, fills included.
 -------
 
 The registers are 32 bits wide and listed below. Reserved bits read 0 and
-ignore writes. An access outside the listed addresses completes with
+ignore writes. Every register resets to 0. An access outside the listed
+addresses completes with
 ``apb_pslverr`` high, reads 0 and changes nothing. Writes honour
 ``apb_pstrb``.
 

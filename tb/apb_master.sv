@@ -41,8 +41,8 @@ module apb_master
   // Transfers
   // ------------------------------------------------------------------
 
-  // Inputs change on the falling edge and are sampled there too. Verilator lets an
-  // assignment made on a rising edge reach flops on that same edge.
+  // Inputs change away from the rising edge, and PREADY is sampled on the falling edge
+  // before it. Verilator lets an assignment made on a rising edge reach flops on that edge.
   task automatic access_now(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
                             output bit [31:0] read_data, output bit error);
     psel    = 1;

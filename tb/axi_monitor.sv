@@ -52,10 +52,12 @@ module axi_monitor
   int unsigned     pixels = 0;
   longint unsigned last_response = 0;
 
-  // Resident run: cycles of its 64th pixel and of its 64th before the last
+  // Resident run: cycles and read beats at its 64th pixel and at its 64th before the last
   int unsigned     resident_pixels = 0;
   longint unsigned resident_first = 0;
   longint unsigned resident_last = 0;
+  int unsigned     resident_first_beats = 0;
+  int unsigned     resident_last_beats = 0;
 
   function automatic void clear_frame();
     read_bursts       = 0;
@@ -68,6 +70,8 @@ module axi_monitor
     last_response     = 0;
     resident_first    = 0;
     resident_last     = 0;
+    resident_first_beats = 0;
+    resident_last_beats  = 0;
   endfunction
 
   always @(posedge clk)
@@ -128,10 +132,14 @@ module axi_monitor
           fail($sformatf("write to %h strobes part of a pixel (%h)", {word, 2'b00}, strobe[4 * lane +: 4]));
       endcase
     end
-    if (earlier < 64 && pixels >= 64)
-      resident_first = cycle;
-    if (resident_pixels > 128 && earlier < resident_pixels - 64 && pixels >= resident_pixels - 64)
-      resident_last = cycle;
+    if (earlier < 64 && pixels >= 64) begin
+      resident_first       = cycle;
+      resident_first_beats = read_beats;
+    end
+    if (resident_pixels > 128 && earlier < resident_pixels - 64 && pixels >= resident_pixels - 64) begin
+      resident_last       = cycle;
+      resident_last_beats = read_beats;
+    end
   endfunction
 
   // ------------------------------------------------------------------

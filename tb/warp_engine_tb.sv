@@ -256,6 +256,7 @@ module warp_engine_tb;
   // ------------------------------------------------------------------
 
   bit [39:0]   canvas_base = '0;
+  bit [39:0]   canvas_shift = '0;
   bit [39:0]   canvas_stride = '0;
   bit          view_enable [4];
   int unsigned view_x [4];
@@ -272,7 +273,7 @@ module warp_engine_tb;
     for (int index = 0; index < int'(info[0]); index++)
       image[register_lines[index][43:32]] = register_lines[index][31:0];
 
-    canvas_base   = {image[CANVAS_BASE_HI][7:0], image[CANVAS_BASE_LO][31:5], 5'b0};
+    canvas_base   = {image[CANVAS_BASE_HI][7:0], image[CANVAS_BASE_LO][31:5], 5'b0} + canvas_shift;
     canvas_stride = {20'b0, image[CANVAS_STRIDE][19:5], 5'b0};
     tile_count = 0;
     for (int view = 0; view < 4; view++) begin
@@ -300,8 +301,12 @@ module warp_engine_tb;
       fail($sformatf("case %s decodes to %0d tiles, its info says %0d", case_name, tile_count, info[7]));
 
     expected.delete();
-    for (int index = 0; index < int'(info[2]); index++)
-      expected[expect_lines[index][71:34]] = expect_lines[index][31:0];
+    for (int index = 0; index < int'(info[2]); index++) begin
+      bit [39:0] address = expect_lines[index][71:32] + canvas_shift;
+      if (inside_buffer(address, address))
+        fail($sformatf("pixel at %h of case %s lies in a source buffer", address, case_name));
+      expected[address[39:2]] = expect_lines[index][31:0];
+    end
     if (expected.num() != info[2])
       fail($sformatf("expect.hex of case %s lists a pixel twice", case_name));
   endtask
@@ -394,11 +399,27 @@ module warp_engine_tb;
       fail($sformatf("STATUS bit %0d is %0d %s (STATUS %h)", bit_number, data[bit_number], when, data));
   endtask
 
+  // Writes the case's registers, with the canvas moved by canvas_shift
   task automatic program_case();
+    bit [39:0] base = '0;
     for (int index = 0; index < int'(info[0]); index++) begin
-      if (register_lines[index][43:32] == CTRL)
+      if (register_lines[index][43:32] == CANVAS_BASE_LO)
+        base[31:0] = register_lines[index][31:0];
+      if (register_lines[index][43:32] == CANVAS_BASE_HI)
+        base[39:32] = register_lines[index][7:0];
+    end
+    base = {base[39:5], 5'b0} + canvas_shift;
+
+    for (int index = 0; index < int'(info[0]); index++) begin
+      bit [11:0] address = register_lines[index][43:32];
+      bit [31:0] data    = register_lines[index][31:0];
+      if (address == CTRL)
         fail($sformatf("regs.hex of case %s writes CTRL", case_name));
-      reg_write(register_lines[index][43:32], register_lines[index][31:0]);
+      if (address == CANVAS_BASE_LO)
+        data = base[31:0];
+      if (address == CANVAS_BASE_HI)
+        data = {24'b0, base[39:32]};
+      reg_write(address, data);
     end
   endtask
 
@@ -649,23 +670,37 @@ module warp_engine_tb;
   // Run: workload
   // ------------------------------------------------------------------
 
+  // One 32 x 32 window read as 32 rows of at most five beats
+  localparam int unsigned WINDOW_BEATS = 160;
+
   task automatic test_workload();
     longint unsigned span;
     longint unsigned frame_cycles;
+    int unsigned     resident_rate;
+    int unsigned     resident_beats;
     traffic("plain");
     setup_case("workload");
     full_frame();
 
     if (info[6] <= 128 || monitor.resident_first == 0 || monitor.resident_last <= monitor.resident_first)
       fail("the resident run of the workload was not measured");
-    span = monitor.resident_last - monitor.resident_first;
-    frame_cycles = monitor.last_response - start_cycle;
-    $display("resident run: %0d pixels, cycles %0d to %0d", info[6], monitor.resident_first, monitor.resident_last);
+    span           = monitor.resident_last - monitor.resident_first;
+    frame_cycles   = monitor.last_response - start_cycle;
+    resident_rate  = 32'((64'(info[6] - 128) * 1000 + span / 2) / span);
+    resident_beats = monitor.resident_last_beats - monitor.resident_first_beats;
+    $display("resident run: %0d pixels, cycles %0d to %0d, %0d read beats", info[6], monitor.resident_first,
+             monitor.resident_last, resident_beats);
     $display("frame: %0d pixels in %0d cycles", monitor.pixels, frame_cycles);
-    $display("FIGURE resident_pixels_per_kcycle %0d", ((info[6] - 128) * 1000 + span / 2) / span);
+    $display("FIGURE resident_pixels_per_kcycle %0d", resident_rate);
     $display("FIGURE resident_mean_probes_x100 %0d", info[5]);
     $display("FIGURE frame_pixels_per_kcycle %0d", (monitor.pixels * 1000 + frame_cycles / 2) / frame_cycles);
     $display("FIGURE cycles %0d", frame_cycles);
+
+    // The tiles of the resident run share one window, so at most the next view's window is read meanwhile.
+    if (resident_beats > WINDOW_BEATS)
+      fail($sformatf("%0d read beats during the resident run, which shares one window", resident_beats));
+    if (info[5] <= 400 && resident_rate < 500)
+      fail($sformatf("resident rate %0d is below 500 pixels per 1000 cycles at %0d probes x100", resident_rate, info[5]));
   endtask
 
   // ------------------------------------------------------------------
@@ -675,6 +710,16 @@ module warp_engine_tb;
   task automatic test_case(input string name);
     traffic("random");
     setup_case(name);
+    full_frame();
+  endtask
+
+  // The canvas is moved to page offset 4000, so that rows of 32-pixel tiles cross a 4 KB boundary.
+  task automatic test_mixed();
+    test_case("mixed");
+    canvas_shift = 40'(4000) - 40'(canvas_base[11:0]);
+    arm_frame();
+    program_case();
+    $display("%0t canvas moved to %h", $realtime, canvas_base);
     full_frame();
   endtask
 
@@ -736,13 +781,36 @@ module warp_engine_tb;
     expect_quiet();
   endtask
 
+  task automatic core_reset_in_frame();
+    int unsigned rises = irq_rises;
+    core_reset();
+    after_core_reset(1, 0);
+    if (irq_rises != rises)
+      fail("irq rose around a core reset");
+    full_frame();
+  endtask
+
+  // The count of starts is odd at the resets of the read and capture sweeps and even at the
+  // others, and one abort has crossed before the capture sweep, so that a toggle left on either
+  // side of a crossing shows as a false start or abort.
   task automatic test_reset_core();
-    int unsigned rises;
+    bit [31:0]   status;
+    int unsigned write_offsets [] = '{0, 1, 2, 3, 4, 10, 19, 20, 21, 22};
     traffic("plain");
     setup_case("small");
-    full_frame();
 
-    // Inside a read burst, from its first beat
+    // Between AR and the data of a read burst, then on each beat of another
+    for (int offset = 0; offset <= 16; offset += 4) begin
+      prefill();
+      start_frame();
+      for (int guard = 0; monitor.read_bursts < 3; guard++) begin
+        if (guard > 20000)
+          fail("no third read burst");
+        clk_cycles(1);
+      end
+      clk_cycles(offset);
+      core_reset_in_frame();
+    end
     for (int offset = 0; offset < 6; offset++) begin
       prefill();
       start_frame();
@@ -752,16 +820,12 @@ module warp_engine_tb;
         clk_cycles(1);
       end
       clk_cycles(offset);
-      rises = irq_rises;
-      core_reset();
-      after_core_reset(1, 0);
-      if (irq_rises != rises)
-        fail("irq rose around a core reset");
-      full_frame();
+      core_reset_in_frame();
     end
 
-    // Around a write burst, from its AWVALID
-    for (int offset = 0; offset < 24; offset += (offset < 3) ? 1 : 10) begin
+    // Each cycle from AW to B of a write burst
+    full_frame();
+    foreach (write_offsets[index]) begin
       prefill();
       start_frame();
       for (int guard = 0; monitor.write_bursts < 3; guard++) begin
@@ -769,16 +833,18 @@ module warp_engine_tb;
           fail("no third write burst");
         clk_cycles(1);
       end
-      clk_cycles(offset);
-      rises = irq_rises;
-      core_reset();
-      after_core_reset(1, 0);
-      if (irq_rises != rises)
-        fail("irq rose around a core reset");
-      full_frame();
+      clk_cycles(write_offsets[index]);
+      core_reset_in_frame();
     end
 
     // During the capture handshake
+    prefill();
+    start_frame();
+    reg_write(CTRL, 32'h1 << ABORT);
+    wait_idle(status);
+    check_done(status, 32'h1 << ABORTED, 2'b01);
+    void'(check_prefix());
+    clear_flags();
     for (int offset = 0; offset < 5; offset++) begin
       prefill();
       start_frame();
@@ -790,6 +856,7 @@ module warp_engine_tb;
     end
 
     // Across the done crossing, from the last write response
+    full_frame();
     for (int offset = 0; offset < 48; offset += 6) begin
       prefill();
       start_frame();
@@ -1054,7 +1121,7 @@ module warp_engine_tb;
     end
 
     // Inside write bursts
-    for (int burst = 1; burst <= 17; burst += 8) begin
+    for (int burst = 1; burst <= 9; burst += 4) begin
       prefill();
       start_frame();
       for (int guard = 0; monitor.write_bursts < burst || !axi_wr_wvalid; guard++) begin
@@ -1063,6 +1130,19 @@ module warp_engine_tb;
         clk_cycles(1);
       end
       reg_write(CTRL, 32'h1 << ABORT);
+      finish_aborted_frame();
+    end
+
+    // Right after START, in the capture and the first tile's planning
+    for (int delay = 0; delay < 12; delay += 3) begin
+      prefill();
+      start_frame();
+      if (delay == 0)
+        reg_write_now(CTRL, 32'h1 << ABORT);
+      else begin
+        pclk_cycles(delay);
+        reg_write(CTRL, 32'h1 << ABORT);
+      end
       finish_aborted_frame();
     end
 
@@ -1252,6 +1332,7 @@ module warp_engine_tb;
 
   // Watchdog, in microseconds of simulated time
   int unsigned limit_us = 1000;
+  bit          running = 0;
 
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1259,6 +1340,9 @@ module warp_engine_tb;
     void'($value$plusargs("cases=%s", cases));
     void'($urandom(seed));
     $display("test %s, seed %0d", test, seed);
+    if (!(test inside {"workload", "mixed", "edges", "horizon", "reuse", "reset_core", "reset_cfg", "reset_both",
+                       "abort", "status", "errors"}))
+      fail($sformatf("unknown test %s", test));
 
     fork
       begin
@@ -1272,26 +1356,27 @@ module warp_engine_tb;
     rst_n   = 1;
     presetn = 1;
     pclk_cycles(8);
+    running = 1;
+  end
 
-    case (test)
-      "workload":   test_workload();
-      "mixed":      test_case("mixed");
-      "edges":      test_case("edges");
-      "horizon":    test_case("horizon");
-      "reuse":      test_reuse();
-      "reset_core": test_reset_core();
-      "reset_cfg":  test_reset_cfg();
-      "reset_both": test_reset_both();
-      "abort":      test_abort();
-      "status":     test_status();
-      "errors":     test_errors();
-      default:      fail($sformatf("unknown test %s", test));
-    endcase
-
+  task automatic verdict();
     pclk_cycles(4);
     if (failures == 0)
       $display("BENCH PASS");
     $finish;
-  end
+  endtask
+
+  // Each run is a process of its own, which keeps the simulator's compile short.
+  initial begin wait (running); if (test == "workload")   begin test_workload();       verdict(); end end
+  initial begin wait (running); if (test == "mixed")      begin test_mixed();          verdict(); end end
+  initial begin wait (running); if (test == "edges")      begin test_case("edges");    verdict(); end end
+  initial begin wait (running); if (test == "horizon")    begin test_case("horizon");  verdict(); end end
+  initial begin wait (running); if (test == "reuse")      begin test_reuse();          verdict(); end end
+  initial begin wait (running); if (test == "reset_core") begin test_reset_core();     verdict(); end end
+  initial begin wait (running); if (test == "reset_cfg")  begin test_reset_cfg();      verdict(); end end
+  initial begin wait (running); if (test == "reset_both") begin test_reset_both();     verdict(); end end
+  initial begin wait (running); if (test == "abort")      begin test_abort();          verdict(); end end
+  initial begin wait (running); if (test == "status")     begin test_status();         verdict(); end end
+  initial begin wait (running); if (test == "errors")     begin test_errors();         verdict(); end end
 
 endmodule
