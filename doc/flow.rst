@@ -80,7 +80,19 @@ timing repair and hold fixing. H is then solved from the core area and
 rounded up to 0.54 um, which is two rows and ten sites. The figures of the
 current netlist are given below.
 
-OUTLINE_TABLE
+=========================================== ==================
+Quantity                                    Value
+=========================================== ==================
+Synthesized instances                       180,690
+Flops                                       21,518
+Cell area, flops at their scan twins        23,312 um2
+Allowance for repair (10%)                  2,331 um2
+Macro area (8 x 256x32, 2 x 64x256)         5,921 um2
+Core area needed at 54%                     58,451 um2
+Die W x H                                   338.58 x 225.72 um
+Notch (0.4 W x 0.5 H)                       135.54 x 112.86 um
+Core area of the L                          58,708 um2
+=========================================== ==================
 
 2.2 Macros
 ----------

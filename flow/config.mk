@@ -36,3 +36,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 export SYNTH_HDL_FRONTEND     = slang
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_REPEATABLE_BUILD = 1
+
+# The platform's adder map builds every adder as a ripple chain of FAx1
+# cells, which ABC cannot restructure. Without it ABC maps the adders for
+# delay: placed WNS went from -1.91 to -1.19 ns for 14% more cells.
+export ADDER_MAP_FILE         =

@@ -1,0 +1,22 @@
+.. ------------------------------------------------------------------
+.. runs.rst
+.. Table of implementation runs
+.. ------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something is listed below with its record. Timing is
+setup at SS in ``func_aged``. n/r: not reached.
+
+===== ========= ===================== ========== ========== ====== ========== ===== ============
+Run   Commit    Stage reached         WNS (ps)   TNS (ns)   Hold   Overflow   DRC   Area (um2)
+===== ========= ===================== ========== ========== ====== ========== ===== ============
+R01   f84ea59   synthesis, LANES 2, 3 n/r        n/r        n/r    n/r        n/r   27,530
+R02a  f84ea59   detailed placement    -1,912     -3,031     n/r    n/r        n/r   n/r
+R02b  f84ea59   detailed placement    -1,199     -1,536     n/r    n/r        n/r   31,356
+===== ========= ===================== ========== ========== ====== ========== ===== ============
+
+R02a uses the platform's adder map and R02b does not. The areas are those
+of synthesis, macros included.
