@@ -314,3 +314,12 @@ flags and PIXEL_COUNT are checked, since the pixels are undefined. The
 register reset values are taken as 0. The moved canvas of the mixed run is
 checked against the case's pixels at their new addresses, which holds
 because no pixel value depends on the canvas address.
+
+Seven mutants of the draw survive the runs (signoff mutants, commit
+7b59731): numbers 12, 20, 23, 26, 95, 112 and 113. Most sit in reset and
+idle logic (the done flag of ``cfg_cdc``, the reset values of the lane's
+issue valid, the walker's resident origin and the dispatcher's quiet
+count), one in a high bit of the fill unit's row address, which needs a
+window row above 16 KB of the source, one in the walker's wait for the
+packer's tile FIFO, and one in the write manager's tile accept. Each still
+needs a directed test.
