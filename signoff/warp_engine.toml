@@ -29,6 +29,34 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+
+# A BUFx4 drives every input and every output sees 4 fF, in every mode
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Shift mode keeps the functional port budgets
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 5.5]
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 
