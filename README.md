@@ -13,7 +13,7 @@ Configuration is over APB4. The block is implemented flat on ASAP7 at
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the placed trial netlist of run R02 (see below).
+The picture shows the placed trial netlist of run R02b (`runs/r02_trial_placement.rst`): the L with its empty north-east notch, lane 0's banks on the north edge, lane 1's on the west edge and the two output buffers in the foot.
 
 ## Status
 
@@ -31,19 +31,21 @@ estimated wire parasitics.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Resident rate, pixels per 1000 cycles | at least 500 | 548 | 5b52ee5, signoff bench (RTL) |
-| Mean probe count of that run, x100 | 380 to 400 | 390 | 5b52ee5, signoff bench (RTL) |
-| Frame rate, pixels per 1000 cycles (fills included) | reported | 507 | 5b52ee5, signoff bench (RTL) |
-| Bench runs on RTL | all pass | 11 of 11 | 5b52ee5, signoff bench |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 16 | 5b52ee5, signoff mutants |
-| Synthesized instances | about 50,000 (size bar 150,000) | 180,617 | f84ea59, R01 |
-| Setup WNS at SS, func_aged, placed | within 47 ps of 0 | see R02 | R02 |
-| SLVT share of instances | at most 32% | 10.9% (synthesis) | f84ea59, R01 |
-| Utilization of the L | 54% | see R02 | R02 |
+| Resident rate, pixels per 1000 cycles | at least 500 | 548 | 7b59731, signoff bench (RTL, CI) |
+| Mean probe count of that run, x100 | 380 to 400 | 390 | 7b59731, signoff bench (RTL, CI) |
+| Frame rate, pixels per 1000 cycles (fills included) | reported | 507 | 7b59731, signoff bench (RTL, CI) |
+| Bench runs on RTL | all pass | 11 of 11 | 7b59731, signoff bench (CI) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17, 7 survivors listed in `doc/verification.rst` | 7b59731, signoff mutants (CI) |
+| Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 180,617 with the adder map, 206,067 without (the flow's setting) | f84ea59, R01 and R02 |
+| Setup WNS at SS, func_aged, placed (before setup repair) | within 47 ps of 0 | -1,199 ps, TNS -1,536 ns | f84ea59 with 6c9b873's settings, R02b |
+| SLVT share of instances | at most 32% | 10.9% (synthesis with the adder map) | f84ea59, R01 |
+| Utilization of the L | 54% | 53.1% placed after repair_design | R02b |
 | Clock skew / clock slew | 80 ps / 50 ps | not reached | |
 | Static IR drop per rail | 2.5% | not reached | |
 | Signals on M1 to M7, power on M8 and M9 | | set in the flow, not routed | |
 | DRC, LVS, antennas | clean | not reached | |
+
+Also measured: RTL line and branch coverage 99.2% and 96.9% (the bench's own Verilator coverage run, not yet a CI check), the four-state reset check passes (CI), and signoff's early checks pass on the globally placed database (CI).
 
 The timing is flat: the block is one level, so no hierarchy script is
 needed.
