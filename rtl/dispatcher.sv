@@ -54,6 +54,7 @@ module dispatcher
   logic [ROW_W-1:0]    write_row;
   logic [BANK_W-1:0]   write_bank;
   logic [ROW_W-1:0]    read_row;
+  logic [ROW_W-1:0]    read_row_next;
   logic [BANK_W-1:0]   read_bank;
   logic [COUNT_W-1:0]  count;
   entry_t              head [LANES];
@@ -76,23 +77,22 @@ module dispatcher
     for (int bank = 0; bank < LANES; bank++) begin
       if (bank >= int'(read_bank))
         bank_out[bank] = storage[bank][read_row];
-      else if (int'(read_row) == ROWS - 1)
-        bank_out[bank] = storage[bank][0];
       else
-        bank_out[bank] = storage[bank][read_row + 1'b1];
+        bank_out[bank] = storage[bank][read_row_next];
     end
     for (int index = 0; index < LANES; index++)
       head[index] = bank_out[(int'(read_bank) + index) % LANES];
   end
 
-  // pointers
+  // pointers, with the row after read_row kept ready for the head mux
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_row  <= '0;
-      write_bank <= '0;
-      read_row   <= '0;
-      read_bank  <= '0;
-      count      <= '0;
+      write_row     <= '0;
+      write_bank    <= '0;
+      read_row      <= '0;
+      read_row_next <= ROW_W'(1);
+      read_bank     <= '0;
+      count         <= '0;
     end else begin
       if (in_valid) begin
         if (int'(write_bank) == LANES - 1) begin
@@ -104,7 +104,8 @@ module dispatcher
       end
       if (int'(read_bank) + int'(pop_count) >= LANES) begin
         read_bank <= BANK_W'(int'(read_bank) + int'(pop_count) - LANES);
-        read_row  <= (int'(read_row) == ROWS - 1) ? '0 : read_row + 1'b1;
+        read_row      <= read_row_next;
+        read_row_next <= (int'(read_row_next) == ROWS - 1) ? '0 : read_row_next + 1'b1;
       end else begin
         read_bank <= BANK_W'(int'(read_bank) + int'(pop_count));
       end
@@ -226,13 +227,11 @@ module dispatcher
   // first pixel of the cycle.
   always_comb begin
     int   ready_count;
-    int   room;
     logic first_seen;
 
     ready_count = 0;
     for (int lane = 0; lane < LANES; lane++)
       ready_count += int'(job_ready[lane]);
-    room = ROB_SIZE - int'(outstanding);
 
     take       = '0;
     uses_next  = '0;
@@ -243,7 +242,7 @@ module dispatcher
       else
         take[index] = take[index-1] &&
                       !(head[index].mark.first && (head[index].mark.wait_fill || first_seen));
-      if (int'(count) <= index || index >= ready_count || index >= room)
+      if (int'(count) <= index || index >= ready_count || int'(outstanding) >= ROB_SIZE - index)
         take[index] = 1'b0;
       if (take[index])
         first_seen = first_seen | head[index].mark.first;

@@ -16,7 +16,7 @@ module footprint_unit
   output logic                  busy
 );
 
-  localparam int LATENCY = 26;
+  localparam int LATENCY = 27;
 
   typedef logic [63:0] row_t;
   typedef row_t        rows_t [24];
@@ -211,9 +211,9 @@ module footprint_unit
   // ----------------------------------------------------------------
 
   logic [LATENCY:1] valid_pipe;
-  logic [1:0]       view_pipe [1:14];
-  logic [11:0]      x_pipe    [1:9];
-  logic [11:0]      y_pipe    [1:9];
+  logic [1:0]       view_pipe [1:15];
+  logic [11:0]      x_pipe    [1:10];
+  logic [11:0]      y_pipe    [1:10];
   logic [2:0]       mark_pipe [1:LATENCY-1];
 
   always_ff @(posedge clk) begin
@@ -228,9 +228,9 @@ module footprint_unit
     x_pipe[1]    <= req.x;
     y_pipe[1]    <= req.y;
     mark_pipe[1] <= {req.point, req.mark};
-    for (int stage = 2; stage <= 14; stage++)
+    for (int stage = 2; stage <= 15; stage++)
       view_pipe[stage] <= view_pipe[stage-1];
-    for (int stage = 2; stage <= 9; stage++) begin
+    for (int stage = 2; stage <= 10; stage++) begin
       x_pipe[stage] <= x_pipe[stage-1];
       y_pipe[stage] <= y_pipe[stage-1];
     end
@@ -241,7 +241,7 @@ module footprint_unit
   assign busy = |valid_pipe;
 
   // ----------------------------------------------------------------
-  // W and visibility (stages 1 to 3)
+  // W, visibility and mantissa (stages 1 to 4)
   // ----------------------------------------------------------------
 
   view_desc_t  view_in;
@@ -263,223 +263,231 @@ module footprint_unit
   always_ff @(posedge clk)
     s2_w <= s1_w_sum + s1_w_carry;
 
-  // leading one, mantissa and shift code
+  // leading one and shift code
   logic        s3_visible;
-  logic [15:0] s3_m;
   logic [4:0]  s3_shift;
+  logic [40:0] s3_w;
 
   always_ff @(posedge clk) begin
-    logic [5:0] lead;
+    logic [4:0] shift;
     logic       above_min;
-    lead = 6'd18;
+    shift = '0;
     for (int bit_index = 19; bit_index <= 43; bit_index++)
       if (s2_w[bit_index])
-        lead = 6'(bit_index);
+        shift = 5'(bit_index - 18);
     above_min = $signed(s2_w) > 45'($signed(views[view_pipe[2]].w_min));
     s3_visible <= above_min & ~s2_w[44] & (|s2_w[43:18]);
-    s3_m       <= 16'(s2_w >> (lead - 6'd15));
-    s3_shift   <= 5'(lead - 6'd18);
+    s3_shift   <= shift;
+    s3_w       <= s2_w[43:3];
   end
 
+  // mantissa, W >> (p - 15)
+  logic [15:0] s4_m;
+
+  always_ff @(posedge clk)
+    s4_m <= 16'(s3_w >> s3_shift);
+
   // ----------------------------------------------------------------
-  // Reciprocal (stages 4 to 11)
+  // Reciprocal (stages 5 to 12)
   // ----------------------------------------------------------------
 
-  logic [31:0] s4_p_sum;
-  logic [31:0] s4_p_carry;
-  logic [15:0] s4_r0;
-  logic [15:0] s4_m;
-  logic [15:0] s5_e;
+  // negated products -P
+  logic [31:0] s5_p_sum;
+  logic [31:0] s5_p_carry;
   logic [15:0] s5_r0;
   logic [15:0] s5_m;
-  logic [31:0] s6_q_sum;
-  logic [31:0] s6_q_carry;
+  logic [15:0] s6_e;
+  logic [15:0] s6_r0;
   logic [15:0] s6_m;
-  logic [15:0] s7_r1;
+  logic [31:0] s7_q_sum;
+  logic [31:0] s7_q_carry;
   logic [15:0] s7_m;
-  logic [31:0] s8_p_sum;
-  logic [31:0] s8_p_carry;
   logic [15:0] s8_r1;
-  logic [15:0] s9_e;
+  logic [15:0] s8_m;
+  logic [31:0] s9_p_sum;
+  logic [31:0] s9_p_carry;
   logic [15:0] s9_r1;
-  logic [31:0] s10_q_sum;
-  logic [31:0] s10_q_carry;
-  logic [15:0] s11_r2;
+  logic [15:0] s10_e;
+  logic [15:0] s10_r1;
+  logic [31:0] s11_q_sum;
+  logic [31:0] s11_q_carry;
+  logic [15:0] s12_r2;
 
   // first step
   always_ff @(posedge clk) begin
     logic [127:0] cs;
     logic [15:0]  r0;
-    r0 = seed(s3_m[14:9]);
-    cs = booth_sum(row_t'(r0), 17, row_t'(s3_m), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    s4_p_sum   <= cs[31:0];
-    s4_p_carry <= cs[95:64];
-    s4_r0      <= r0;
-    s4_m       <= s3_m;
+    r0 = seed(s4_m[14:9]);
+    cs = booth_sum(row_t'(r0), 17, row_t'(s4_m), 9, 1'b1, '0, 0, '0, 0, '0, 1'b0);
+    s5_p_sum   <= cs[31:0];
+    s5_p_carry <= cs[95:64];
+    s5_r0      <= r0;
+    s5_m       <= s4_m;
   end
 
-  // E = (2^32 - P) >> 16, with P nonzero and below 2^32
+  // E = (2^32 - P) >> 16, with P nonzero and below 2^32. The product is
+  // formed negated, so that E needs a single add.
   always_ff @(posedge clk) begin
     logic [31:0] error;
-    error = 32'd0 - (s4_p_sum + s4_p_carry);
-    s5_e  <= error[31:16];
-    s5_r0 <= s4_r0;
-    s5_m  <= s4_m;
+    error = s5_p_sum + s5_p_carry;
+    s6_e  <= error[31:16];
+    s6_r0 <= s5_r0;
+    s6_m  <= s5_m;
   end
 
   always_ff @(posedge clk) begin
     logic [127:0] cs;
-    cs = booth_sum(row_t'(s5_r0), 17, row_t'(s5_e), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    s6_q_sum   <= cs[31:0];
-    s6_q_carry <= cs[95:64];
-    s6_m       <= s5_m;
+    cs = booth_sum(row_t'(s6_r0), 17, row_t'(s6_e), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+    s7_q_sum   <= cs[31:0];
+    s7_q_carry <= cs[95:64];
+    s7_m       <= s6_m;
   end
 
   always_ff @(posedge clk) begin
     logic [31:0] product;
-    product = s6_q_sum + s6_q_carry;
-    s7_r1 <= product[31] ? 16'hFFFF : product[30:15];
-    s7_m  <= s6_m;
+    product = s7_q_sum + s7_q_carry;
+    s8_r1 <= product[31] ? 16'hFFFF : product[30:15];
+    s8_m  <= s7_m;
   end
 
   // second step
   always_ff @(posedge clk) begin
     logic [127:0] cs;
-    cs = booth_sum(row_t'(s7_r1), 17, row_t'(s7_m), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    s8_p_sum   <= cs[31:0];
-    s8_p_carry <= cs[95:64];
-    s8_r1      <= s7_r1;
+    cs = booth_sum(row_t'(s8_r1), 17, row_t'(s8_m), 9, 1'b1, '0, 0, '0, 0, '0, 1'b0);
+    s9_p_sum   <= cs[31:0];
+    s9_p_carry <= cs[95:64];
+    s9_r1      <= s8_r1;
   end
 
   always_ff @(posedge clk) begin
     logic [31:0] error;
-    error = 32'd0 - (s8_p_sum + s8_p_carry);
-    s9_e  <= error[31:16];
-    s9_r1 <= s8_r1;
+    error = s9_p_sum + s9_p_carry;
+    s10_e  <= error[31:16];
+    s10_r1 <= s9_r1;
   end
 
   always_ff @(posedge clk) begin
     logic [127:0] cs;
-    cs = booth_sum(row_t'(s9_r1), 17, row_t'(s9_e), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    s10_q_sum   <= cs[31:0];
-    s10_q_carry <= cs[95:64];
+    cs = booth_sum(row_t'(s10_r1), 17, row_t'(s10_e), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+    s11_q_sum   <= cs[31:0];
+    s11_q_carry <= cs[95:64];
   end
 
   always_ff @(posedge clk) begin
     logic [31:0] product;
-    product = s10_q_sum + s10_q_carry;
-    s11_r2 <= product[31] ? 16'hFFFF : product[30:15];
+    product = s11_q_sum + s11_q_carry;
+    s12_r2 <= product[31] ? 16'hFFFF : product[30:15];
   end
 
   // ----------------------------------------------------------------
-  // Position (stages 10 to 14)
+  // Position (stages 11 to 15)
   // ----------------------------------------------------------------
 
   // U and V are formed late to keep only x and y in the pipeline
   view_desc_t  view_uv;
-  logic [44:0] s10_u_sum;
-  logic [44:0] s10_u_carry;
-  logic [44:0] s10_v_sum;
-  logic [44:0] s10_v_carry;
-  logic [44:0] s11_u;
-  logic [44:0] s11_v;
+  logic [44:0] s11_u_sum;
+  logic [44:0] s11_u_carry;
+  logic [44:0] s11_v_sum;
+  logic [44:0] s11_v_carry;
+  logic [44:0] s12_u;
+  logic [44:0] s12_v;
 
-  assign view_uv = views[view_pipe[9]];
+  assign view_uv = views[view_pipe[10]];
 
   always_ff @(posedge clk) begin
     logic [127:0] cs_u;
     logic [127:0] cs_v;
-    cs_u = booth_sum(row_t'(view_uv.h00), 32, row_t'(x_pipe[9]), 7, 1'b0,
-                     row_t'(view_uv.h01), 32, row_t'(y_pipe[9]), 7,
+    cs_u = booth_sum(row_t'(view_uv.h00), 32, row_t'(x_pipe[10]), 7, 1'b0,
+                     row_t'(view_uv.h01), 32, row_t'(y_pipe[10]), 7,
                      row_t'(view_uv.h02), 1'b1);
-    cs_v = booth_sum(row_t'(view_uv.h10), 32, row_t'(x_pipe[9]), 7, 1'b0,
-                     row_t'(view_uv.h11), 32, row_t'(y_pipe[9]), 7,
+    cs_v = booth_sum(row_t'(view_uv.h10), 32, row_t'(x_pipe[10]), 7, 1'b0,
+                     row_t'(view_uv.h11), 32, row_t'(y_pipe[10]), 7,
                      row_t'(view_uv.h12), 1'b1);
-    s10_u_sum   <= cs_u[44:0];
-    s10_u_carry <= cs_u[108:64];
-    s10_v_sum   <= cs_v[44:0];
-    s10_v_carry <= cs_v[108:64];
+    s11_u_sum   <= cs_u[44:0];
+    s11_u_carry <= cs_u[108:64];
+    s11_v_sum   <= cs_v[44:0];
+    s11_v_carry <= cs_v[108:64];
   end
 
   always_ff @(posedge clk) begin
-    s11_u <= s10_u_sum + s10_u_carry;
-    s11_v <= s10_v_sum + s10_v_carry;
+    s12_u <= s11_u_sum + s11_u_carry;
+    s12_v <= s11_v_sum + s11_v_carry;
   end
 
-  logic [60:0] s12_u_sum;
-  logic [60:0] s12_u_carry;
-  logic [60:0] s12_v_sum;
-  logic [60:0] s12_v_carry;
-  logic [15:0] s12_r2;
-  logic [60:0] s13_u;
-  logic [60:0] s13_v;
+  logic [60:0] s13_u_sum;
+  logic [60:0] s13_u_carry;
+  logic [60:0] s13_v_sum;
+  logic [60:0] s13_v_carry;
   logic [15:0] s13_r2;
-  logic [23:0] u_pipe [14:LATENCY-1];
-  logic [23:0] v_pipe [14:LATENCY-1];
+  logic [60:0] s14_u;
+  logic [60:0] s14_v;
   logic [15:0] s14_r2;
+  logic [23:0] u_pipe [15:LATENCY-1];
+  logic [23:0] v_pipe [15:LATENCY-1];
+  logic [15:0] s15_r2;
 
   always_ff @(posedge clk) begin
     logic [127:0] cs_u;
     logic [127:0] cs_v;
-    cs_u = booth_sum(row_t'($signed(s11_u)), 45, row_t'(s11_r2), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    cs_v = booth_sum(row_t'($signed(s11_v)), 45, row_t'(s11_r2), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    s12_u_sum   <= cs_u[60:0];
-    s12_u_carry <= cs_u[124:64];
-    s12_v_sum   <= cs_v[60:0];
-    s12_v_carry <= cs_v[124:64];
-    s12_r2      <= s11_r2;
+    cs_u = booth_sum(row_t'($signed(s12_u)), 45, row_t'(s12_r2), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+    cs_v = booth_sum(row_t'($signed(s12_v)), 45, row_t'(s12_r2), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+    s13_u_sum   <= cs_u[60:0];
+    s13_u_carry <= cs_u[124:64];
+    s13_v_sum   <= cs_v[60:0];
+    s13_v_carry <= cs_v[124:64];
+    s13_r2      <= s12_r2;
   end
 
   always_ff @(posedge clk) begin
-    s13_u  <= s12_u_sum + s12_u_carry;
-    s13_v  <= s12_v_sum + s12_v_carry;
-    s13_r2 <= s12_r2;
+    s14_u  <= s13_u_sum + s13_u_carry;
+    s14_v  <= s13_v_sum + s13_v_carry;
+    s14_r2 <= s13_r2;
   end
 
   // shift code and visibility, carried from stage 3
-  logic [4:0] shift_pipe   [4:18];
-  logic       visible_pipe [4:25];
+  logic [4:0] shift_pipe   [4:19];
+  logic       visible_pipe [4:26];
 
   always_ff @(posedge clk) begin
     shift_pipe[4]   <= s3_shift;
     visible_pipe[4] <= s3_visible;
-    for (int stage = 5; stage <= 18; stage++)
+    for (int stage = 5; stage <= 19; stage++)
       shift_pipe[stage] <= shift_pipe[stage-1];
-    for (int stage = 5; stage <= 25; stage++)
+    for (int stage = 5; stage <= 26; stage++)
       visible_pipe[stage] <= visible_pipe[stage-1];
   end
 
   always_ff @(posedge clk) begin
-    u_pipe[14] <= shift_sat24(s13_u, shift_pipe[13]);
-    v_pipe[14] <= shift_sat24(s13_v, shift_pipe[13]);
-    for (int stage = 15; stage <= LATENCY - 1; stage++) begin
+    u_pipe[15] <= shift_sat24(s14_u, shift_pipe[14]);
+    v_pipe[15] <= shift_sat24(s14_v, shift_pipe[14]);
+    for (int stage = 16; stage <= LATENCY - 1; stage++) begin
       u_pipe[stage] <= u_pipe[stage-1];
       v_pipe[stage] <= v_pipe[stage-1];
     end
-    s14_r2 <= s13_r2;
+    s15_r2 <= s14_r2;
   end
 
   // ----------------------------------------------------------------
-  // Jacobian (stages 15 to 19)
+  // Jacobian (stages 16 to 20)
   // ----------------------------------------------------------------
 
   // Each column is H - ((q * Hw) >> 22), formed as floor((H * 2^22 +
   // 2^22 - 1 - q * Hw) / 2^22) so that the floor needs a single add.
   view_desc_t  view_jacobian;
-  logic [55:0] s15_sum   [4];
-  logic [55:0] s15_carry [4];
-  logic [15:0] s15_r2;
-  logic [33:0] s16_d     [4];
+  logic [55:0] s16_sum   [4];
+  logic [55:0] s16_carry [4];
   logic [15:0] s16_r2;
-  logic [49:0] s17_sum   [4];
-  logic [49:0] s17_carry [4];
-  logic [49:0] s18_prod  [4];
+  logic [33:0] s17_d     [4];
+  logic [15:0] s17_r2;
+  logic [49:0] s18_sum   [4];
+  logic [49:0] s18_carry [4];
+  logic [49:0] s19_prod  [4];
   logic [15:0] jac_a_u;
   logic [15:0] jac_a_v;
   logic [15:0] jac_b_u;
   logic [15:0] jac_b_v;
 
-  assign view_jacobian = views[view_pipe[14]];
+  assign view_jacobian = views[view_pipe[15]];
 
   always_ff @(posedge clk) begin
     logic [31:0]  column [4];
@@ -488,69 +496,69 @@ module footprint_unit
     logic [127:0] cs;
     column = '{view_jacobian.h00, view_jacobian.h10, view_jacobian.h01, view_jacobian.h11};
     slope  = '{view_jacobian.h20, view_jacobian.h20, view_jacobian.h21, view_jacobian.h21};
-    coord  = '{u_pipe[14], v_pipe[14], u_pipe[14], v_pipe[14]};
+    coord  = '{u_pipe[15], v_pipe[15], u_pipe[15], v_pipe[15]};
     for (int index = 0; index < 4; index++) begin
       cs = booth_sum(row_t'($signed(slope[index])), 32, row_t'($signed(coord[index])), 12, 1'b1,
                      '0, 0, '0, 0,
                      (row_t'($signed(column[index])) << 22) | 64'h3FFFFF, 1'b1);
-      s15_sum[index]   <= cs[55:0];
-      s15_carry[index] <= cs[119:64];
-    end
-    s15_r2 <= s14_r2;
-  end
-
-  always_ff @(posedge clk) begin
-    logic [55:0] total;
-    for (int index = 0; index < 4; index++) begin
-      total = s15_sum[index] + s15_carry[index];
-      s16_d[index] <= total[55:22];
+      s16_sum[index]   <= cs[55:0];
+      s16_carry[index] <= cs[119:64];
     end
     s16_r2 <= s15_r2;
   end
 
   always_ff @(posedge clk) begin
+    logic [55:0] total;
+    for (int index = 0; index < 4; index++) begin
+      total = s16_sum[index] + s16_carry[index];
+      s17_d[index] <= total[55:22];
+    end
+    s17_r2 <= s16_r2;
+  end
+
+  always_ff @(posedge clk) begin
     logic [127:0] cs;
     for (int index = 0; index < 4; index++) begin
-      cs = booth_sum(row_t'($signed(s16_d[index])), 34, row_t'(s16_r2), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-      s17_sum[index]   <= cs[49:0];
-      s17_carry[index] <= cs[113:64];
+      cs = booth_sum(row_t'($signed(s17_d[index])), 34, row_t'(s17_r2), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+      s18_sum[index]   <= cs[49:0];
+      s18_carry[index] <= cs[113:64];
     end
   end
 
   always_ff @(posedge clk)
     for (int index = 0; index < 4; index++)
-      s18_prod[index] <= s17_sum[index] + s17_carry[index];
+      s19_prod[index] <= s18_sum[index] + s18_carry[index];
 
   always_ff @(posedge clk) begin
-    jac_a_u <= shift_sat16(s18_prod[0], shift_pipe[18]);
-    jac_a_v <= shift_sat16(s18_prod[1], shift_pipe[18]);
-    jac_b_u <= shift_sat16(s18_prod[2], shift_pipe[18]);
-    jac_b_v <= shift_sat16(s18_prod[3], shift_pipe[18]);
+    jac_a_u <= shift_sat16(s19_prod[0], shift_pipe[19]);
+    jac_a_v <= shift_sat16(s19_prod[1], shift_pipe[19]);
+    jac_b_u <= shift_sat16(s19_prod[2], shift_pipe[19]);
+    jac_b_v <= shift_sat16(s19_prod[3], shift_pipe[19]);
   end
 
   // ----------------------------------------------------------------
-  // Probe count (stages 20 to 23)
+  // Probe count (stages 21 to 24)
   // ----------------------------------------------------------------
 
-  logic [31:0] s20_a_sum;
-  logic [31:0] s20_a_carry;
-  logic [31:0] s20_b_sum;
-  logic [31:0] s20_b_carry;
-  logic [15:0] s20_a_u;
-  logic [15:0] s20_a_v;
-  logic [15:0] s20_b_u;
-  logic [15:0] s20_b_v;
-  logic [31:0] s21_length_a;
-  logic [31:0] s21_length_b;
+  logic [31:0] s21_a_sum;
+  logic [31:0] s21_a_carry;
+  logic [31:0] s21_b_sum;
+  logic [31:0] s21_b_carry;
   logic [15:0] s21_a_u;
   logic [15:0] s21_a_v;
   logic [15:0] s21_b_u;
   logic [15:0] s21_b_v;
-  logic [31:0] s22_major_length;
-  logic [31:0] s22_minor_length;
-  logic [15:0] major_pipe_u [22:23];
-  logic [15:0] major_pipe_v [22:23];
-  logic [3:0]  n_pipe [23:LATENCY-1];
+  logic [31:0] s22_length_a;
+  logic [31:0] s22_length_b;
+  logic [15:0] s22_a_u;
+  logic [15:0] s22_a_v;
+  logic [15:0] s22_b_u;
+  logic [15:0] s22_b_v;
+  logic [31:0] s23_major_length;
+  logic [31:0] s23_minor_length;
+  logic [15:0] major_pipe_u [23:24];
+  logic [15:0] major_pipe_v [23:24];
+  logic [3:0]  n_pipe [24:LATENCY-1];
 
   always_ff @(posedge clk) begin
     logic [127:0] cs_a;
@@ -559,37 +567,37 @@ module footprint_unit
                      row_t'($signed(jac_a_v)), 16, row_t'($signed(jac_a_v)), 8, '0, 1'b0);
     cs_b = booth_sum(row_t'($signed(jac_b_u)), 16, row_t'($signed(jac_b_u)), 8, 1'b0,
                      row_t'($signed(jac_b_v)), 16, row_t'($signed(jac_b_v)), 8, '0, 1'b0);
-    s20_a_sum   <= cs_a[31:0];
-    s20_a_carry <= cs_a[95:64];
-    s20_b_sum   <= cs_b[31:0];
-    s20_b_carry <= cs_b[95:64];
-    s20_a_u     <= jac_a_u;
-    s20_a_v     <= jac_a_v;
-    s20_b_u     <= jac_b_u;
-    s20_b_v     <= jac_b_v;
+    s21_a_sum   <= cs_a[31:0];
+    s21_a_carry <= cs_a[95:64];
+    s21_b_sum   <= cs_b[31:0];
+    s21_b_carry <= cs_b[95:64];
+    s21_a_u     <= jac_a_u;
+    s21_a_v     <= jac_a_v;
+    s21_b_u     <= jac_b_u;
+    s21_b_v     <= jac_b_v;
   end
 
   always_ff @(posedge clk) begin
-    s21_length_a <= s20_a_sum + s20_a_carry;
-    s21_length_b <= s20_b_sum + s20_b_carry;
-    s21_a_u      <= s20_a_u;
-    s21_a_v      <= s20_a_v;
-    s21_b_u      <= s20_b_u;
-    s21_b_v      <= s20_b_v;
+    s22_length_a <= s21_a_sum + s21_a_carry;
+    s22_length_b <= s21_b_sum + s21_b_carry;
+    s22_a_u      <= s21_a_u;
+    s22_a_v      <= s21_a_v;
+    s22_b_u      <= s21_b_u;
+    s22_b_v      <= s21_b_v;
   end
 
   // major axis
   always_ff @(posedge clk) begin
-    if (s21_length_a >= s21_length_b) begin
-      s22_major_length <= s21_length_a;
-      s22_minor_length <= s21_length_b;
-      major_pipe_u[22] <= s21_a_u;
-      major_pipe_v[22] <= s21_a_v;
+    if (s22_length_a >= s22_length_b) begin
+      s23_major_length <= s22_length_a;
+      s23_minor_length <= s22_length_b;
+      major_pipe_u[23] <= s22_a_u;
+      major_pipe_v[23] <= s22_a_v;
     end else begin
-      s22_major_length <= s21_length_b;
-      s22_minor_length <= s21_length_a;
-      major_pipe_u[22] <= s21_b_u;
-      major_pipe_v[22] <= s21_b_v;
+      s23_major_length <= s22_length_b;
+      s23_minor_length <= s22_length_a;
+      major_pipe_u[23] <= s22_b_u;
+      major_pipe_v[23] <= s22_b_v;
     end
   end
 
@@ -598,8 +606,8 @@ module footprint_unit
     logic signed [38:0] minor;
     logic signed [38:0] major;
     logic signed [38:0] margin [7];
-    minor = 39'(s22_minor_length);
-    major = 39'(s22_major_length);
+    minor = 39'(s23_minor_length);
+    major = 39'(s23_major_length);
     margin[0] = minor - major;
     margin[1] = (minor <<< 2) - major;
     margin[2] = (minor <<< 3) + minor - major;
@@ -607,47 +615,47 @@ module footprint_unit
     margin[4] = (minor <<< 4) + (minor <<< 3) + minor - major;
     margin[5] = (minor <<< 5) + (minor <<< 2) - major;
     margin[6] = (minor <<< 5) + (minor <<< 4) + minor - major;
-    n_pipe[23] <= 4'd8;
+    n_pipe[24] <= 4'd8;
     for (int index = 6; index >= 0; index--)
       if (!margin[index][38])
-        n_pipe[23] <= 4'(index + 1);
-    major_pipe_u[23] <= major_pipe_u[22];
-    major_pipe_v[23] <= major_pipe_v[22];
+        n_pipe[24] <= 4'(index + 1);
+    major_pipe_u[24] <= major_pipe_u[23];
+    major_pipe_v[24] <= major_pipe_v[23];
   end
 
   // ----------------------------------------------------------------
-  // Step and first probe (stages 24 to 26)
+  // Step and first probe (stages 25 to 27)
   // ----------------------------------------------------------------
 
-  logic [32:0] s24_u_sum;
-  logic [32:0] s24_u_carry;
-  logic [32:0] s24_v_sum;
-  logic [32:0] s24_v_carry;
-  logic [15:0] s25_step_u;
-  logic [15:0] s25_step_v;
+  logic [32:0] s25_u_sum;
+  logic [32:0] s25_u_carry;
+  logic [32:0] s25_v_sum;
+  logic [32:0] s25_v_carry;
+  logic [15:0] s26_step_u;
+  logic [15:0] s26_step_v;
 
   always_ff @(posedge clk) begin
     logic [127:0] cs_u;
     logic [127:0] cs_v;
     logic [16:0]  factor;
-    factor = step_factor(n_pipe[23]);
-    cs_u = booth_sum(row_t'($signed(major_pipe_u[23])), 16, row_t'(factor), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    cs_v = booth_sum(row_t'($signed(major_pipe_v[23])), 16, row_t'(factor), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    s24_u_sum   <= cs_u[32:0];
-    s24_u_carry <= cs_u[96:64];
-    s24_v_sum   <= cs_v[32:0];
-    s24_v_carry <= cs_v[96:64];
-    n_pipe[24]  <= n_pipe[23];
+    factor = step_factor(n_pipe[24]);
+    cs_u = booth_sum(row_t'($signed(major_pipe_u[24])), 16, row_t'(factor), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+    cs_v = booth_sum(row_t'($signed(major_pipe_v[24])), 16, row_t'(factor), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+    s25_u_sum   <= cs_u[32:0];
+    s25_u_carry <= cs_u[96:64];
+    s25_v_sum   <= cs_v[32:0];
+    s25_v_carry <= cs_v[96:64];
+    n_pipe[25]  <= n_pipe[24];
   end
 
   always_ff @(posedge clk) begin
     logic [32:0] product_u;
     logic [32:0] product_v;
-    product_u = s24_u_sum + s24_u_carry;
-    product_v = s24_v_sum + s24_v_carry;
-    s25_step_u <= product_u[31:16];
-    s25_step_v <= product_v[31:16];
-    n_pipe[25] <= n_pipe[24];
+    product_u = s25_u_sum + s25_u_carry;
+    product_v = s25_v_sum + s25_v_carry;
+    s26_step_u <= product_u[31:16];
+    s26_step_v <= product_v[31:16];
+    n_pipe[26] <= n_pipe[25];
   end
 
   // p0 = u - (((N - 1) * step) >> 1), taken as (2u + 1 - (N - 1) * step) >> 1
@@ -657,21 +665,21 @@ module footprint_unit
     logic [26:0] first_v;
     logic [26:0] step_u;
     logic [26:0] step_v;
-    count   = 3'(n_pipe[25] - 4'd1);
-    step_u  = 27'($signed(s25_step_u));
-    step_v  = 27'($signed(s25_step_v));
-    first_u = {26'($signed(u_pipe[25])), 1'b1} - (count[0] ? step_u : '0) - (count[1] ? step_u << 1 : '0) -
+    count   = 3'(n_pipe[26] - 4'd1);
+    step_u  = 27'($signed(s26_step_u));
+    step_v  = 27'($signed(s26_step_v));
+    first_u = {26'($signed(u_pipe[26])), 1'b1} - (count[0] ? step_u : '0) - (count[1] ? step_u << 1 : '0) -
               (count[2] ? step_u << 2 : '0);
-    first_v = {26'($signed(v_pipe[25])), 1'b1} - (count[0] ? step_v : '0) - (count[1] ? step_v << 1 : '0) -
+    first_v = {26'($signed(v_pipe[26])), 1'b1} - (count[0] ? step_v : '0) - (count[1] ? step_v << 1 : '0) -
               (count[2] ? step_v << 2 : '0);
     out.p0_u    <= first_u[26:1];
     out.p0_v    <= first_v[26:1];
-    out.step_u  <= s25_step_u;
-    out.step_v  <= s25_step_v;
-    out.n       <= n_pipe[25];
-    out.visible <= visible_pipe[25];
-    out.point   <= mark_pipe[25][2];
-    out.mark    <= mark_pipe[25][1:0];
+    out.step_u  <= s26_step_u;
+    out.step_v  <= s26_step_v;
+    out.n       <= n_pipe[26];
+    out.visible <= visible_pipe[26];
+    out.point   <= mark_pipe[26][2];
+    out.mark    <= mark_pipe[26][1:0];
   end
 
   assign out_valid = valid_pipe[LATENCY];

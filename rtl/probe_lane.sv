@@ -92,36 +92,6 @@ module probe_lane
     return {below0 || below1 || above0 || above1, clamped1, clamped0};
   endfunction
 
-  // left * (256 - fraction) + right * fraction
-  function automatic logic [15:0] blend_texels(
-    input logic [7:0] left,
-    input logic [7:0] right,
-    input logic [7:0] fraction
-  );
-    logic signed [8:0]  difference;
-    logic signed [17:0] term;
-    logic signed [17:0] total;
-    difference = signed'({1'b0, right}) - signed'({1'b0, left});
-    term = difference * signed'({1'b0, fraction});
-    total = signed'({2'd0, left, 8'd0}) + term;
-    return total[15:0];
-  endfunction
-
-  // (top * (256 - fraction) + bottom * fraction) >> 8
-  function automatic logic [15:0] blend_rows(
-    input logic [15:0] top,
-    input logic [15:0] bottom,
-    input logic [7:0]  fraction
-  );
-    logic signed [16:0] difference;
-    logic signed [25:0] term;
-    logic signed [25:0] total;
-    difference = signed'({1'b0, bottom}) - signed'({1'b0, top});
-    term = difference * signed'({1'b0, fraction});
-    total = signed'({2'd0, top, 8'd0}) + term;
-    return total[23:8];
-  endfunction
-
   // ----------------------------------------------------------------
   // L0 probe register
   // ----------------------------------------------------------------
@@ -370,6 +340,7 @@ module probe_lane
   logic [2:0]        texel_index;
   logic [3:0]        texel_count;
   logic [TAG_W-1:0]  texel_tag;
+  logic [8:0]        texel_weight_u;
   logic [7:0]        texel_fraction_u;
   logic [7:0]        texel_fraction_v;
   logic [3:0][31:0]  texel;
@@ -393,6 +364,7 @@ module probe_lane
     texel_index      <= access_index;
     texel_count      <= access_count;
     texel_tag        <= access_tag;
+    texel_weight_u   <= 9'd256 - 9'(access_fraction_u);
     texel_fraction_u <= access_fraction_u;
     texel_fraction_v <= access_fraction_v;
   end
@@ -416,6 +388,7 @@ module probe_lane
   logic [2:0]        horizontal_index;
   logic [3:0]        horizontal_count;
   logic [TAG_W-1:0]  horizontal_tag;
+  logic [8:0]        horizontal_weight_v;
   logic [7:0]        horizontal_fraction_v;
   logic [3:0][15:0]  horizontal_top;
   logic [3:0][15:0]  horizontal_bottom;
@@ -433,18 +406,58 @@ module probe_lane
     horizontal_index      <= texel_index;
     horizontal_count      <= texel_count;
     horizontal_tag        <= texel_tag;
+    horizontal_weight_v   <= 9'd256 - 9'(texel_fraction_v);
     horizontal_fraction_v <= texel_fraction_v;
   end
 
+  // left * (256 - fu) + right * fu, one sum of two products
   for (genvar channel = 0; channel < 4; channel++) begin : g_horizontal
     always_ff @(posedge clk) begin
-      horizontal_top[channel]    <= blend_texels(texel[0][8*channel +: 8], texel[1][8*channel +: 8], texel_fraction_u);
-      horizontal_bottom[channel] <= blend_texels(texel[2][8*channel +: 8], texel[3][8*channel +: 8], texel_fraction_u);
+      horizontal_top[channel]    <= 16'(texel[0][8*channel +: 8] * texel_weight_u) +
+                                    16'(texel[1][8*channel +: 8] * texel_fraction_u);
+      horizontal_bottom[channel] <= 16'(texel[2][8*channel +: 8] * texel_weight_u) +
+                                    16'(texel[3][8*channel +: 8] * texel_fraction_u);
     end
   end
 
   // ----------------------------------------------------------------
-  // L4 vertical blend
+  // L4 vertical products
+  // ----------------------------------------------------------------
+
+  logic              vertical_valid;
+  logic              vertical_first;
+  logic              vertical_last;
+  logic [2:0]        vertical_index;
+  logic [3:0]        vertical_count;
+  logic [TAG_W-1:0]  vertical_tag;
+  logic [3:0][23:0]  vertical_top;
+  logic [3:0][23:0]  vertical_bottom;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vertical_valid <= 1'b0;
+    end else begin
+      vertical_valid <= horizontal_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vertical_first <= horizontal_index == 3'd0;
+    vertical_last  <= horizontal_last;
+    vertical_index <= horizontal_index;
+    vertical_count <= horizontal_count;
+    vertical_tag   <= horizontal_tag;
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_vertical
+    always_ff @(posedge clk) begin
+      vertical_top[channel]    <= 24'(horizontal_top[channel] * horizontal_weight_v);
+      vertical_bottom[channel] <= 24'(horizontal_bottom[channel] * horizontal_fraction_v);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // L4 vertical sum
   // ----------------------------------------------------------------
 
   logic              blend_valid;
@@ -459,21 +472,26 @@ module probe_lane
     if (rst) begin
       blend_valid <= 1'b0;
     end else begin
-      blend_valid <= horizontal_valid;
+      blend_valid <= vertical_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    blend_first  <= horizontal_index == 3'd0;
-    blend_last   <= horizontal_last;
-    blend_count  <= horizontal_count;
-    blend_tag    <= horizontal_tag;
-    blend_weight <= gauss_weight(horizontal_count, horizontal_index);
+    blend_first  <= vertical_first;
+    blend_last   <= vertical_last;
+    blend_count  <= vertical_count;
+    blend_tag    <= vertical_tag;
+    blend_weight <= gauss_weight(vertical_count, vertical_index);
   end
 
-  for (genvar channel = 0; channel < 4; channel++) begin : g_vertical
+  // (top * (256 - fv) + bottom * fv) >> 8
+  for (genvar channel = 0; channel < 4; channel++) begin : g_blend
+    logic [23:0] total;
+
+    assign total = vertical_top[channel] + vertical_bottom[channel];
+
     always_ff @(posedge clk) begin
-      blend_value[channel] <= blend_rows(horizontal_top[channel], horizontal_bottom[channel], horizontal_fraction_v);
+      blend_value[channel] <= total[23:8];
     end
   end
 
@@ -636,7 +654,7 @@ module probe_lane
   assign bank_idle = !probe_read && !(issue_valid && !issue_background);
 
   assign idle = !(probe_valid || issue_valid || access_valid || texel_valid
-                  || horizontal_valid || blend_valid || weighted_valid
+                  || horizontal_valid || vertical_valid || blend_valid || weighted_valid
                   || accumulate_done || product_valid || scaled_valid
                   || result_valid || (|bank_enable));
 

@@ -129,6 +129,7 @@ module tile_walker
   typedef enum logic [4:0] {
     PLAN_IDLE,
     PLAN_VIEW,
+    PLAN_ENABLE,
     PLAN_SETUP,
     PLAN_MULTIPLY,
     PLAN_ORIGIN_W,
@@ -150,15 +151,33 @@ module tile_walker
     PLAN_DONE
   } plan_state_t;
 
+  // descriptor fields of the planned view
+  typedef struct packed {
+    logic               enable;
+    logic [2:0]         tw_log2;
+    logic [2:0]         th_log2;
+    logic [11:0]        out_x0;
+    logic [11:0]        out_y0;
+    logic [12:0]        out_w;
+    logic [12:0]        out_h;
+    logic [34:0]        src_base;
+    logic [14:0]        src_stride;
+    logic [12:0]        src_w;
+    logic [12:0]        src_h;
+    logic signed [31:0] w_min;
+    logic signed [31:0] h20;
+    logic signed [31:0] h21;
+    logic signed [31:0] h22;
+  } plan_desc_t;
+
   plan_state_t plan_state;
   logic [1:0]  plan_view;
-  view_desc_t  plan_desc;
+  plan_desc_t  plan_desc;
   logic [12:0] tile_x;
   logic [12:0] tile_y;
   logic [12:0] tile_width;
   logic [12:0] tile_height;
 
-  assign plan_desc   = views[plan_view];
   assign tile_width  = 13'd1 << plan_desc.tw_log2;
   assign tile_height = 13'd1 << plan_desc.th_log2;
 
@@ -255,6 +274,28 @@ module tile_walker
   // Planner sequence
   // ----------------------------------------------------------------
 
+  // The view select is registered so that the planner arithmetic starts
+  // from flops. It lags plan_view by one cycle, which PLAN_VIEW waits out.
+  always_ff @(posedge clk) begin
+    view_desc_t selected;
+    selected = views[plan_view];
+    plan_desc <= '{enable:     selected.enable,
+                   tw_log2:    selected.tw_log2,
+                   th_log2:    selected.th_log2,
+                   out_x0:     selected.out_x0,
+                   out_y0:     selected.out_y0,
+                   out_w:      selected.out_w,
+                   out_h:      selected.out_h,
+                   src_base:   selected.src_base,
+                   src_stride: selected.src_stride,
+                   src_w:      selected.src_w,
+                   src_h:      selected.src_h,
+                   w_min:      selected.w_min,
+                   h20:        selected.h20,
+                   h21:        selected.h21,
+                   h22:        selected.h22};
+  end
+
   // Only the lowest pending edge is searched at a time
   function automatic logic [1:0] lowest_edge(input logic [3:0] edges);
     if (edges[0])
@@ -296,7 +337,9 @@ module tile_walker
         PLAN_IDLE: ;
 
         // next enabled view
-        PLAN_VIEW: begin
+        PLAN_VIEW: plan_state <= PLAN_ENABLE;
+
+        PLAN_ENABLE: begin
           if (stop_new)
             plan_state <= PLAN_DONE;
           else if (plan_desc.enable) begin
@@ -304,8 +347,10 @@ module tile_walker
             plan_state     <= PLAN_SETUP;
           end else if (plan_view == 2'd3)
             plan_state <= PLAN_DONE;
-          else
-            plan_view <= plan_view + 1'b1;
+          else begin
+            plan_view  <= plan_view + 1'b1;
+            plan_state <= PLAN_VIEW;
+          end
         end
 
         PLAN_SETUP: begin
