@@ -137,9 +137,10 @@ warp_engine interface, section 2.5. The workload run must give
 --------------
 
 The lane pipeline is given below. A probe that hits the resident window
-reaches its accumulator 6 cycles after leaving the probe register, within
+reaches its accumulator 8 cycles after leaving the probe register, within
 the fixed limit of 9 cycles, and each channel's accumulator add closes in
-one cycle.
+one cycle. The bank pins are registered beside the macros, so the banks
+sample a probe's addresses one cycle after L1.
 
 ====== =============================================================
 Stage  Work
@@ -148,20 +149,21 @@ L0     probe register: first probe, then position plus step
 L1     integer and fraction split, clamp to the window, four bank
        addresses, registered at the macro pins
 L2     bank read (218 ps access) and quad-corner mux, registered
-L3     bilinear weights and horizontal products
-L4     vertical blend, per channel
+L3     horizontal products t00 (256 - fu) + t10 fu, per channel
+L4     vertical products, registered, then their sum shifted by 8
 L5     Gaussian weight from the table, per channel
 L6     accumulator add, per channel, one cycle
 L7, L8 normalization multiply by the factor for N, two stages
-L9     round, register and send to the reorder buffer
+L9     round, saturate, register and send to the reorder buffer
 ====== =============================================================
 
 4.2 Footprint unit
 ------------------
 
 The footprint unit accepts one pixel or window point per cycle at a fixed
-latency. The numerators U, V and W are stepped by addition along the tile
-raster, which is exact. The reciprocal of W takes a table seed and two
+latency of 27 cycles. U, V and W are formed exactly from x and y by
+multiplication, so only the coordinates travel down the pipeline. The
+leading one of W and the mantissa shift take a stage each. The reciprocal of W takes a table seed and two
 Newton-Raphson steps. Every multiply of 16 x 16 bits or wider, in this unit
 and in the lanes, is given two pipeline stages because one stage does not
 close in ``func_aged`` (section 13).
