@@ -232,4 +232,30 @@ flop.
 5 Results
 =========
 
-RESULTS
+The figures below come from the first full run of the current RTL, with
+``LANES`` = 2. They are placement estimates with ideal clocks, and the SRAM
+timing rests on the typical-only view. Setup is taken at SS in
+``func_aged``, with OCV, aging, uncertainty, scan flops and clock gates in.
+
+=========================================== ==================
+Figure                                      Value
+=========================================== ==================
+Instances after detailed placement          218,922
+Cell area after repair                      26,831 um2
+Utilization of the L (cells, taps, macros)  55.8%
+RVT, LVT, SLVT share of instances           75.9%, 12.5%, 11.6%
+Setup WNS, ``clk``                          -1,160 ps
+Setup TNS, all groups                       -2,063 ns
+Setup WNS, ``pclk``                         +2,857 ps
+Setup WNS, crossings and resets             +638 ps
+Slew misses left (max 100 ps)               539
+=========================================== ==================
+
+The worst paths run from ``horizontal_top`` to ``blend_value`` and
+``product_upper`` in both probe lanes. They take about 2,050 ps through some
+60 cells, mostly full and half adders of the bilinear blend, which is more
+than twice the cycle. Timing repair brought the worst slack from -1,967 ps to
+-1,167 ps, so the blend needs more pipeline stages in the RTL.
+``make ci-place`` took about 14 minutes on this netlist: synthesis 6, the
+floorplan stages under 1, global placement 3, the constraint checks 2 and
+``signoff run --early`` 3.

@@ -69,7 +69,11 @@ if {$mode eq "func"} {
   # ----------------------------------------------------------------
 
   set core  [$block getCoreArea]
-  set notch [[lindex [$block getBlockages] 0] getBBox]
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set notch [$blockage getBBox]
+    }
+  }
   set grid  [[[ord::get_db] getTech] getManufacturingGrid]
   set macros {}
   foreach inst [$block getInsts] {

@@ -23,8 +23,9 @@ proc ports {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Spreads the pins evenly and in order between low and high on one edge,
-# leaving out the window {from to} if one is given.
+# place_pins stops on the L-shaped die with a vector range error, so the
+# pins are placed here. Each group is spread evenly and in order between
+# low and high on one edge, leaving out the window {from to} if given.
 proc spread {names edge low high {window {}}} {
   global pin_south_layer pin_west_layer pin_depth pin_track_pitch pin_track_offset
   set usable [expr {$high - $low}]
