@@ -16,7 +16,9 @@ Run   Commit    Stage reached         WNS (ps)   TNS (ns)   Hold   Overflow   DR
 R01   f84ea59   synthesis, LANES 2, 3 n/r        n/r        n/r    n/r        n/r   27,530
 R02a  f84ea59   detailed placement    -1,912     -3,031     n/r    n/r        n/r   n/r
 R02b  f84ea59   detailed placement    -1,199     -1,536     n/r    n/r        n/r   31,356
+R03   5c13f74   detailed placement    -789       -1,224     n/r    n/r        n/r   32,439
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
-R02a uses the platform's adder map and R02b does not. The areas are those
+R02a uses the platform's adder map and R02b and R03 do not. R03 is the
+retimed RTL. None of these runs repaired setup. The areas are those
 of synthesis, macros included.

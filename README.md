@@ -13,7 +13,7 @@ Configuration is over APB4. The block is implemented flat on ASAP7 at
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the placed trial netlist of run R02b (`runs/r02_trial_placement.rst`): the L with its empty north-east notch, lane 0's banks on the north edge, lane 1's on the west edge and the two output buffers in the foot.
+The picture shows the placed trial netlist of run R03 (`runs/r03_retimed_placement.rst`): the L with its empty north-east notch, lane 0's banks on the north edge, lane 1's on the west edge and the two output buffers in the foot.
 
 ## Status
 
@@ -36,10 +36,10 @@ estimated wire parasitics.
 | Frame rate, pixels per 1000 cycles (fills included) | reported | 507 | 7b59731, signoff bench (RTL, CI) |
 | Bench runs on RTL | all pass | 11 of 11 | 7b59731, signoff bench (CI) |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17, 7 survivors listed in `doc/verification.rst` | 7b59731, signoff mutants (CI) |
-| Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 180,617 with the adder map, 206,067 without (the flow's setting) | f84ea59, R01 and R02 |
-| Setup WNS at SS, func_aged, placed (before setup repair) | within 47 ps of 0 | -1,199 ps, TNS -1,536 ns | f84ea59 with 6c9b873's settings, R02b |
+| Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 180,617 with the adder map, 213,758 for the retimed RTL without it (the flow's setting) | f84ea59 R01; 5c13f74 R03 |
+| Setup WNS at SS, func_aged, placed (before setup repair) | within 47 ps of 0 | -789 ps, TNS -1,224 ns | 5c13f74, R03 |
 | SLVT share of instances | at most 32% | 10.9% (synthesis with the adder map) | f84ea59, R01 |
-| Utilization of the L | 54% | 53.1% placed after repair_design | R02b |
+| Utilization of the L | 54% | 52.7% placed after repair_design | 5c13f74, R03 |
 | Clock skew / clock slew | 80 ps / 50 ps | not reached | |
 | Static IR drop per rail | 2.5% | not reached | |
 | Signals on M1 to M7, power on M8 and M9 | | set in the flow, not routed | |
