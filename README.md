@@ -31,11 +31,11 @@ estimated wire parasitics.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Resident rate, pixels per 1000 cycles | at least 500 | 548 | 7b59731, signoff bench (RTL, CI) |
-| Mean probe count of that run, x100 | 380 to 400 | 390 | 7b59731, signoff bench (RTL, CI) |
-| Frame rate, pixels per 1000 cycles (fills included) | reported | 507 | 7b59731, signoff bench (RTL, CI) |
-| Bench runs on RTL | all pass | 11 of 11 | 7b59731, signoff bench (CI) |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17, 7 survivors listed in `doc/verification.rst` | 7b59731, signoff mutants (CI) |
+| Resident rate, pixels per 1000 cycles | at least 500 | 548 | 5c13f74, signoff bench (RTL, CI) |
+| Mean probe count of that run, x100 | 380 to 400 | 390 | 5c13f74, signoff bench (RTL, CI) |
+| Frame rate, pixels per 1000 cycles (fills included) | reported | 507 | 5c13f74, signoff bench (RTL, CI) |
+| Bench runs on RTL | all pass | 11 of 11 | 5c13f74, signoff bench (CI) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 16, survivors listed in `doc/verification.rst` | 5c13f74, signoff mutants (CI) |
 | Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 180,617 with the adder map, 213,758 for the retimed RTL without it (the flow's setting) | f84ea59 R01; 5c13f74 R03 |
 | Setup WNS at SS, func_aged, placed (before setup repair) | within 47 ps of 0 | -789 ps, TNS -1,224 ns | 5c13f74, R03 |
 | SLVT share of instances | at most 32% | 10.9% (synthesis with the adder map) | f84ea59, R01 |
