@@ -8,9 +8,9 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "build/flow/rtl/synth.v"
+odb   = "build/flow/rtl/6_final.odb"
+gds   = "build/flow/rtl/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
