@@ -150,12 +150,20 @@ L1     integer and fraction split, clamp to the window, four bank
        addresses, registered at the macro pins
 L2     bank read (218 ps access) and quad-corner mux, registered
 L3     horizontal products t00 (256 - fu) + t10 fu, per channel
-L4     vertical products, registered, then their sum shifted by 8
-L5     Gaussian weight from the table, per channel
-L6     accumulator add, per channel, one cycle
-L7, L8 normalization multiply by the factor for N, two stages
-L9     round, saturate, register and send to the reorder buffer
+L4     vertical products by each nibble of the weights, registered,
+       then their sum shifted by 8
+L5     Gaussian weight from the table, as two nibble products
+L6     accumulator add of both nibble products, per channel, one cycle
+L7     normalization factor for N, one partial product per nibble
+L8     two partial sums, the rounding term in the upper one
+L9     final sum and round
+L10    saturate, register and send to the reorder buffer
 ====== =============================================================
+
+The vertical, weight and normalization multiplies are split by the nibbles
+of their narrower operand, and the partial products are summed in the next
+stage, because a whole 16 x 9 product with its fan-out
+did not close in ``func_aged`` after placement (runs R03).
 
 4.2 Footprint unit
 ------------------

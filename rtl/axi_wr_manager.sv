@@ -461,7 +461,14 @@ module axi_wr_manager
     end
   end
 
-  assign pixels_written = (axi_wr_wvalid && axi_wr_wready) ? pixels : 4'd0;
+  // Registered so that axi_wr_wready ends at a flop beside its pin
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pixels_written <= 4'd0;
+    end else begin
+      pixels_written <= (axi_wr_wvalid && axi_wr_wready) ? pixels : 4'd0;
+    end
+  end
 
   // ----------------------------------------------------------------
   // Responses

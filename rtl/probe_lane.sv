@@ -424,14 +424,18 @@ module probe_lane
   // L4 vertical products
   // ----------------------------------------------------------------
 
+  // Each weight is split into nibbles, and the four partial products are
+  // summed in the next cycle, so that no stage holds a full 16 x 9 product.
   logic              vertical_valid;
   logic              vertical_first;
   logic              vertical_last;
   logic [2:0]        vertical_index;
   logic [3:0]        vertical_count;
   logic [TAG_W-1:0]  vertical_tag;
-  logic [3:0][23:0]  vertical_top;
-  logic [3:0][23:0]  vertical_bottom;
+  logic [3:0][20:0]  vertical_top_high;
+  logic [3:0][19:0]  vertical_top_low;
+  logic [3:0][19:0]  vertical_bottom_high;
+  logic [3:0][19:0]  vertical_bottom_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -451,8 +455,10 @@ module probe_lane
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_vertical
     always_ff @(posedge clk) begin
-      vertical_top[channel]    <= 24'(horizontal_top[channel] * horizontal_weight_v);
-      vertical_bottom[channel] <= 24'(horizontal_bottom[channel] * horizontal_fraction_v);
+      vertical_top_high[channel]    <= horizontal_top[channel] * horizontal_weight_v[8:4];
+      vertical_top_low[channel]     <= horizontal_top[channel] * horizontal_weight_v[3:0];
+      vertical_bottom_high[channel] <= horizontal_bottom[channel] * horizontal_fraction_v[7:4];
+      vertical_bottom_low[channel]  <= horizontal_bottom[channel] * horizontal_fraction_v[3:0];
     end
   end
 
@@ -488,7 +494,10 @@ module probe_lane
   for (genvar channel = 0; channel < 4; channel++) begin : g_blend
     logic [23:0] total;
 
-    assign total = vertical_top[channel] + vertical_bottom[channel];
+    assign total = {vertical_top_high[channel][19:0], 4'd0}
+                 + 24'(vertical_top_low[channel])
+                 + {vertical_bottom_high[channel], 4'd0}
+                 + 24'(vertical_bottom_low[channel]);
 
     always_ff @(posedge clk) begin
       blend_value[channel] <= total[23:8];
@@ -499,12 +508,14 @@ module probe_lane
   // L5 Gaussian weight
   // ----------------------------------------------------------------
 
+  // Nibble products again, added into the accumulator
   logic              weighted_valid;
   logic              weighted_first;
   logic              weighted_last;
   logic [3:0]        weighted_count;
   logic [TAG_W-1:0]  weighted_tag;
-  logic [3:0][23:0]  weighted_value;
+  logic [3:0][19:0]  weighted_high;
+  logic [3:0][19:0]  weighted_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -523,7 +534,8 @@ module probe_lane
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_weight
     always_ff @(posedge clk) begin
-      weighted_value[channel] <= blend_value[channel] * blend_weight;
+      weighted_high[channel] <= blend_value[channel] * blend_weight[7:4];
+      weighted_low[channel]  <= blend_value[channel] * blend_weight[3:0];
     end
   end
 
@@ -552,27 +564,28 @@ module probe_lane
   end
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_accumulate
+    logic [26:0] base;
+    logic [26:0] weighted;
+
+    assign base = weighted_first ? 27'd0 : accumulator[channel];
+    assign weighted = {3'd0, weighted_high[channel], 4'd0} + 27'(weighted_low[channel]);
+
     always_ff @(posedge clk) begin
       if (weighted_valid) begin
-        if (weighted_first) begin
-          accumulator[channel] <= 27'(weighted_value[channel]);
-        end else begin
-          accumulator[channel] <= accumulator[channel] + 27'(weighted_value[channel]);
-        end
+        accumulator[channel] <= base + weighted;
       end
     end
   end
 
   // ----------------------------------------------------------------
-  // L7 and L8 normalize
+  // L7 to L9 normalize
   // ----------------------------------------------------------------
 
-  // The 27 x 17 product is split at accumulator bit 14. The low 14 bits
-  // of the lower half are dropped because nothing is added below them.
+  // The 27 x 17 product is formed from five partial products, one for
+  // each nibble of the factor, summed over the next two cycles.
   logic              product_valid;
   logic [TAG_W-1:0]  product_tag;
-  logic [3:0][16:0]  product_lower;
-  logic [3:0][29:0]  product_upper;
+  logic [3:0][4:0][30:0] product_part;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -587,17 +600,47 @@ module probe_lane
   end
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_product
-    logic [30:0] lower;
-
-    assign lower = accumulator[channel][13:0] * accumulate_norm;
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      always_ff @(posedge clk) begin
+        product_part[channel][part] <= accumulator[channel] * accumulate_norm[4*part +: 4];
+      end
+    end
 
     always_ff @(posedge clk) begin
-      product_lower[channel] <= lower[30:14];
-      product_upper[channel] <= accumulator[channel][26:14] * accumulate_norm;
+      product_part[channel][4] <= accumulate_norm[16] ? 31'(accumulator[channel]) : 31'd0;
     end
   end
 
-  // Sum shifted right by 14, with the rounding 2^31 as 2^17
+  // Two partial sums, with the rounding 2^31 in the upper one
+  logic              partial_valid;
+  logic [TAG_W-1:0]  partial_tag;
+  logic [3:0][38:0]  partial_lower;
+  logic [3:0][31:0]  partial_upper;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_tag <= product_tag;
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_partial
+    always_ff @(posedge clk) begin
+      partial_lower[channel] <= 39'(product_part[channel][0])
+                              + {4'd0, product_part[channel][1], 4'd0}
+                              + {product_part[channel][2], 8'd0};
+      partial_upper[channel] <= 32'(product_part[channel][3])
+                              + {product_part[channel][4][27:0], 4'd0}
+                              + 32'h0008_0000;
+    end
+  end
+
+  // (accumulator * factor + 2^31) >> 32
   logic              scaled_valid;
   logic [TAG_W-1:0]  scaled_tag;
   logic [3:0][11:0]  scaled_value;
@@ -606,26 +649,26 @@ module probe_lane
     if (rst) begin
       scaled_valid <= 1'b0;
     end else begin
-      scaled_valid <= product_valid;
+      scaled_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    scaled_tag <= product_tag;
+    scaled_tag <= partial_tag;
   end
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_scale
-    logic [29:0] total;
+    logic [43:0] total;
 
-    assign total = product_upper[channel] + 30'(product_lower[channel]) + 30'd131072;
+    assign total = 44'(partial_lower[channel]) + {partial_upper[channel], 12'd0};
 
     always_ff @(posedge clk) begin
-      scaled_value[channel] <= total[29:18];
+      scaled_value[channel] <= total[43:32];
     end
   end
 
   // ----------------------------------------------------------------
-  // L9 saturate and result
+  // L10 saturate and result
   // ----------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -655,7 +698,7 @@ module probe_lane
 
   assign idle = !(probe_valid || issue_valid || access_valid || texel_valid
                   || horizontal_valid || vertical_valid || blend_valid || weighted_valid
-                  || accumulate_done || product_valid || scaled_valid
+                  || accumulate_done || product_valid || partial_valid || scaled_valid
                   || result_valid || (|bank_enable));
 
 endmodule

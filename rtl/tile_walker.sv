@@ -209,6 +209,7 @@ module tile_walker
   logic        search_backward;
   w_t          search_w;
   w_t          search_candidate;
+  w_t          search_delta;
   logic [5:0]  search_k;
   logic [2:0]  search_bit;
 
@@ -311,7 +312,6 @@ module tile_walker
     logic [1:0]  edge_index;
     logic [11:0] corner_right;
     logic [11:0] corner_bottom;
-    w_t          delta;
     logic [12:0] limit_u;
     logic [12:0] limit_v;
     logic signed [13:0] shift_u;
@@ -450,6 +450,8 @@ module tile_walker
             search_k                  <= '0;
             search_vertical           <= edge_index[1];
             search_bit                <= edge_index[1] ? plan_desc.th_log2 - 1'b1 : plan_desc.tw_log2 - 1'b1;
+            search_delta              <= edge_index[1] ? w_t'(plan_desc.h21) <<< (plan_desc.th_log2 - 1'b1)
+                                                       : w_t'(plan_desc.h20) <<< (plan_desc.tw_log2 - 1'b1);
             case (edge_index)
               2'd0: begin
                 search_backward <= !corner_visible[0];
@@ -482,8 +484,7 @@ module tile_walker
 
         // W is affine along the edge, so the visible pixels are a prefix
         PLAN_SEARCH_ADD: begin
-          delta = (search_vertical ? w_t'(plan_desc.h21) : w_t'(plan_desc.h20)) <<< search_bit;
-          search_candidate <= search_backward ? search_w - delta : search_w + delta;
+          search_candidate <= search_backward ? search_w - search_delta : search_w + search_delta;
           plan_state       <= PLAN_SEARCH_TEST;
         end
 
@@ -495,8 +496,9 @@ module tile_walker
           if (search_bit == '0)
             plan_state <= PLAN_EDGE_POINT;
           else begin
-            search_bit <= search_bit - 1'b1;
-            plan_state <= PLAN_SEARCH_ADD;
+            search_bit   <= search_bit - 1'b1;
+            search_delta <= (search_vertical ? w_t'(plan_desc.h21) : w_t'(plan_desc.h20)) <<< (search_bit - 1'b1);
+            plan_state   <= PLAN_SEARCH_ADD;
           end
         end
 
