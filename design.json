@@ -71,7 +71,8 @@
       "+test=reset_both +seed=7",
       "+test=abort +seed=8",
       "+test=status +seed=9",
-      "+test=errors +seed=10"
+      "+test=errors +seed=10",
+      "+test=far +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

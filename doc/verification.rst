@@ -160,12 +160,14 @@ reuse       reuse_a,   random   reuse_b is programmed while reuse_a runs,
             reuse_b             its texels are loaded after reuse_a's done,
                                 and it starts at once. Both canvases are
                                 checked.
-reset_core  small      plain    ``rst_n`` alone in read bursts (5 points
-                                from AR to the data, 6 cycles from the
+reset_core  small,     plain    ``rst_n`` alone in read bursts (5 points
+            dot                 from AR to the data, 6 cycles from the
                                 first beat), in a write burst (cycles 0 to
                                 4, 10 and 19 to 22 from AW, up to B), in the
-                                capture handshake (5 points) and across the
-                                done crossing (8 points)
+                                capture handshake (5 points), across the
+                                done crossing (8 points), and while idle
+                                after a one-pixel frame that is the first
+                                since a core reset
 reset_cfg   small      random   ``presetn`` alone while idle after odd and
                                 even counts of starts with one abort, in
                                 mid-frame, and in each ``pclk`` cycle of
@@ -183,9 +185,15 @@ status      small      plain    register reset values and writable bits,
                                 without its strobe, a STATUS read and a
                                 second START right after START, descriptor
                                 writes during the capture, interrupt
-                                enables and W1C
+                                enables and W1C, and a frame with every
+                                view disabled
 errors      errors     random,  a read SLVERR, a write SLVERR, then a frame
                        heavy    under heavy back-pressure
+far         far        random,  largest strides and far canvas corner, one
+                       stalls   frame with read data held off for 3000
+                                cycles, one with the write port held off
+                                for 3000 cycles, and an ABORT while the
+                                write port is held off
 =========== ========== ======== =============================================
 
 2.2 Throughput figures
@@ -234,6 +242,11 @@ the done crossing must give exactly one of FRAME_RESET and
 IRQ_STATUS.DONE. Every core reset is followed by a full frame that is
 checked like any other.
 
+The reset_core run ends with the one-pixel ``dot`` case. Its frame is the
+first after a core reset, so the core holds the state of that one pixel
+when it is reset again while idle. FRAME_RESET must then stay clear, and the
+``dot`` frame that follows must write its pixel and end normally.
+
 After ``presetn`` in mid-frame the bench expects STATUS to read BUSY alone,
 a START to be refused, and every register to read its reset value, which
 is 0. The frame then ends with a full and correct canvas, STATUS of 0, no
@@ -255,6 +268,31 @@ on the write port. An ABORT while idle must leave STATUS and IRQ_STATUS at
 0, and the next frame must run in full. An ABORT that meets the natural end
 of a frame may or may not set ABORTED, but the frame must be complete and
 give one done, and the frame after it must run in full without ABORTED.
+
+2.5 Edge cases
+--------------
+
+The far run uses the ``far`` case (warp_engine reference model, section
+2.3), whose canvas and source strides are 1,048,544 bytes, the largest
+that the stride fields hold. Its first view ends at canvas pixel 4095 in
+both directions, and its window rows start at every radix-4 digit of v0.
+Its second view has u above and v below the 24-bit position range, so both
+saturate. The third view has one-pixel tiles, and the fourth a horizon that
+is visible above and to the right of the diagonal. Its horizontal tile
+edges are therefore crossed with the right corner visible and its vertical
+edges with the top corner visible, the reverse of the ``horizon`` case.
+
+The case runs three times under random traffic. In the first frame the
+memory model holds read data off for 3000 cycles after the third read
+burst, and in the second it holds AWREADY and WREADY low for 3000 cycles
+after the third write burst, so that finished tiles back up from the write
+port into the tile order. In the third frame an ABORT is written while the
+write port is held off, and the frame is checked as in section 2.4. A full
+frame follows.
+
+The status run also starts a frame with every view disabled. It must end
+with exactly one done, PIXEL_COUNT and CLAMP_COUNT of 0, and no burst on
+either port.
 
 3 Review coverage
 =================
@@ -304,7 +342,97 @@ both macros and of the clock-gate cell are taken from ``models.sv``, which
 a sign-off bench run writes, so one such run must come first.
 ``+cases=DIR`` reads the cases from another folder.
 
-5 Limits of the bench
+5 Coverage
+==========
+
+Line and branch coverage of the RTL over every run of ``design.json`` is
+measured by::
+
+    python3 scripts/coverage.py
+
+The script builds the bench with Verilator's line coverage, runs each
+plusargs entry with ``+period_ns`` of the first clock, and requires BENCH
+PASS as the last line of every run. It adds up the counts of all runs and
+of all instances of a module, prints the figures of each module and
+COVERAGE PASS or COVERAGE FAIL, and exits with 1 below 90% of lines or of
+branches, or when a tool, a file or a run fails. It takes about two
+minutes and writes what was not reached, and what was excluded, to
+``uncovered.txt`` in its output folder (``build/coverage`` by default).
+
+A line is a Verilator line point, which is a block of statements that run
+together or a case item. A branch is an arm of an if, else or ?: and a case
+item. The bench and the macro models are not counted, and clock_gate, the
+two SRAM wrappers and warp_pkg hold no procedural code. The script needs a
+Verilator release that counts the arms of ?: (5.046 does, 5.032 does not)
+and fails otherwise.
+
+5.1 Figures
+-----------
+
+The figures below come from scripts/coverage.py with Verilator 5.046 on the
+RTL of commit 096f51d, over the twelve runs of section 2.1.
+
+================= ================ ================
+Module            Lines            Branches
+================= ================ ================
+apb_regs          62 of 62         79 of 79
+axi_rd_manager    13 of 13         30 of 30
+axi_wr_manager    46 of 46         77 of 77
+cfg_cdc           8 of 8           18 of 18
+dispatcher        21 of 21         51 of 51
+fill_unit         75 of 75         110 of 111
+footprint_unit    57 of 57         34 of 34
+output_packer     19 of 19         50 of 50
+probe_lane        49 of 49         68 of 68
+reorder_buffer    12 of 12         12 of 12
+reset_sync        1 of 1           0 of 0
+sync_2ff          1 of 1           0 of 0
+tile_walker       71 of 74         178 of 178
+warp_engine       4 of 4           5 of 5
+total             439 of 442,      712 of 713,
+                  99.3%            99.9%
+================= ================ ================
+
+The branch not reached is the fill unit's wait for descriptor space after
+the last row pair of a fill. The three walker lines are an ABORT that meets
+the planner at a view's enable test, at the push of a planned tile, or at
+the step to the next tile. The same data without the exclusions gives 82.8%
+of lines and 88.0% of branches, almost all of the difference being the
+Verilator counting fault of section 5.2. Over the eleven runs without far,
+the figures are 99.3% of lines and 97.8% of branches.
+
+Sign-off's own coverage check counts source lines rather than points and
+needs no exclusion. On the same RTL and twelve runs it gave 99.3% of lines
+(2116 of 2131) and 98.8% of branches (804 of 814).
+
+5.2 Exclusions
+--------------
+
+The exclusions are listed in the script, and each must match a point. They
+are given below with their reasons.
+
+===================== ===================================== ================================
+Module                Points                                Reason
+===================== ===================================== ================================
+every module          case items and if arms whose          Verilator 5.046 places the count
+                      statement is a return (the view word  of such an arm after its return,
+                      read-back, the reciprocal seed table, so it stays at 0 however often
+                      Booth digits, the saturating shifts   the arm runs. A three-line
+                      and the walker's edge search)         function shows the same.
+footprint_unit        ``if (size == 1)`` of the row         every call reduces a constant
+                      reduction                             count of rows that never leaves
+                                                            one row
+footprint_unit        the second product's tail bit in the  every call with a second product
+                      Booth sum                             gives it the digit count of the
+                                                            first
+axi_wr_manager,       the default arm of the row, issue and no transition leads to a state
+fill_unit,            plan state machines                   code outside the other items
+tile_walker
+warp_engine           CLAMP_COUNT saturation                it needs 2^32 clamped probes in
+                                                            one frame
+===================== ===================================== ================================
+
+6 Limits of the bench
 =====================
 
 The bench does not check the split of each tile row into bursts, nor the
@@ -315,11 +443,39 @@ register reset values are taken as 0. The moved canvas of the mixed run is
 checked against the case's pixels at their new addresses, which holds
 because no pixel value depends on the canvas address.
 
-Seven mutants of the draw survive the runs (signoff mutants, commit
-7b59731): numbers 12, 20, 23, 26, 95, 112 and 113. Most sit in reset and
-idle logic (the done flag of ``cfg_cdc``, the reset values of the lane's
-issue valid, the walker's resident origin and the dispatcher's quiet
-count), one in a high bit of the fill unit's row address, which needs a
-window row above 16 KB of the source, one in the walker's wait for the
-packer's tile FIFO, and one in the write manager's tile accept. Each still
-needs a directed test.
+The mutant draw of sign-off on the RTL of commit 096f51d, over the twelve
+runs of section 2.1, is caught in full (30 of 30), and 16 of the 20 control
+mutants are caught, four others having been proved equivalent and drawn
+again. The bench without the far run, the frame with no view enabled and
+the one-pixel frame before a core reset left four more of the same
+expressions alive (numbered 12, 22, 24 and 27 in the draw on the RTL before
+that commit, and 12, 23, 25 and 28 now). They are caught now: 12, the lost
+done of a short frame, by the frame with no view enabled, 23, a high bit of
+the fill unit's row address, and 25, the walker's wait for the tile queue,
+by the far run, and 28, the reset value of a lane's issue valid, by the
+one-pixel frame. The four surviving control mutants are listed below with
+the reason no run catches them.
+
+====== ============================== ======================================
+Mutant Change                         Reason it is not caught
+====== ============================== ======================================
+95     a core reset no longer clears  A core reset lasts at least 8 ``pclk``
+       the register file's copy of    cycles, long after the synchronized
+       the frame-active level         frame-active level has fallen, so the
+                                      copy is 0 at the release either way.
+                                      Only a reset shorter than the
+                                      specification allows shows it.
+109    an ABORT at a view boundary    The index is read only while tiles
+       still moves the walker's view  are planned, and the next frame start
+       index on                       sets it to 0, so no port sees it.
+112    the dispatcher's idle count    The count reaches its top two cycles
+       resets to 2 instead of 0       after a core reset either way, and no
+                                      pixel can be dispatched that soon,
+                                      because a frame needs a START and the
+                                      capture.
+113    the write manager keeps its    The address of a tile that is already
+       multiply step when a tile      waiting is formed two cycles later,
+       waits at once                  with the same value. Only the timing
+                                      of the writes changes, and the
+                                      specification sets no bar on it.
+====== ============================== ======================================

@@ -356,6 +356,71 @@ def case_errors(out_dir):
 
 
 # ------------------------------------------------------------------
+# far
+# ------------------------------------------------------------------
+
+def case_far(out_dir):
+    stride = 0xF_FFE0
+    frame = wm.Frame(canvas_base=0x80_0000_0000, canvas_stride=stride)
+
+    # Largest strides, at the far corner of the canvas
+    far = make_view(4032, 4032, 64, 64, 16, 16, 0x10_0000_0000, 64, 128, stride, background=0xFF336699)
+    projective(far, 0.8, 0.05, 4, 0.02, 1.5, 9, 0, 0, 1)
+
+    # u and v beyond the 24-bit position, saturated high and low
+    beyond = make_view(0, 0, 8, 8, 8, 8, 0x11_0000_0000, 64, 64, background=0x00C0FFEE)
+    projective(beyond, 1, 0, 9000, 0, 1, -9000, 0, 0, 0.25)
+
+    # One-pixel tiles
+    dots = make_view(8, 3000, 8, 2, 1, 1, 0x12_0000_0000, 32, 32, background=0x7F7F7F7F)
+    projective(dots, 1.7, 0.4, 6, -0.3, 1.2, 9, 0, 0, 1)
+
+    # Horizon along the diagonal, visible above and right of it
+    rising = make_view(64, 64, 32, 32, 8, 8, 0x13_0000_0000, 64, 64, background=0xFF102030,
+                       w_min=round(0.3 * 2**30))
+    projective(rising, 0.4, 0.1, 6, -0.05, 0.45, 9, 0.02, -0.02, 0.3 - 0.07)
+
+    frame.views = [far, beyond, dots, rising]
+    memory = {}
+    for index, view in enumerate(frame.views):
+        memory |= texture(view, 801 + index)
+    write_case(out_dir, "far", frame, memory)
+
+    # Row starts of the window need every radix-4 digit of v0 against the full stride
+    origins = {wm.window(far, x, y) for x, y in far.tiles()}
+    assert {v0 >> 2 * digit & 3 for _, v0 in origins for digit in range(4)} >= {1, 2, 3}
+    assert far.x0 + far.width == 4096 and far.y0 + far.height == 4096
+    assert all(wm.footprint(beyond, x, y)["u"] == (1 << 23) - 1 for x, y in pixels(beyond))
+    assert all(wm.footprint(beyond, x, y)["v"] == -(1 << 23) for x, y in pixels(beyond))
+    assert dots.tw == dots.th == 1
+
+    # Every crossing of a tile edge, by which corner is visible
+    crossings = set()
+    for x, y in rising.tiles():
+        seen = [wm.is_visible(rising, cx, cy) for cy in (y, y + rising.th - 1)
+                for cx in (x, x + rising.tw - 1)]
+        top_left, top_right, bottom_left, bottom_right = seen
+        for name, first, second in (("top", top_left, top_right), ("bottom", bottom_left, bottom_right),
+                                    ("left", top_left, bottom_left), ("right", top_right, bottom_right)):
+            if first != second:
+                crossings.add((name, first))
+    assert {("top", False), ("bottom", False), ("left", True), ("right", True)} <= crossings, crossings
+
+
+# ------------------------------------------------------------------
+# dot
+# ------------------------------------------------------------------
+
+def case_dot(out_dir):
+    frame = wm.Frame(canvas_base=0x2000_0000, canvas_stride=1024)
+    view = make_view(64, 40, 1, 1, 1, 1, 0x0050_0000, 32, 32, background=0x12345678)
+    projective(view, 1.1, 0.2, 5, -0.1, 0.9, 7, 0, 0, 1)
+    frame.views[0] = view
+    result = write_case(out_dir, "dot", frame, texture(view, 901))
+    assert result.pixel_count == 1 and len(result.tiles) == 1
+
+
+# ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
 
@@ -367,6 +432,8 @@ CASES = {
     "reuse": case_reuse,
     "small": case_small,
     "errors": case_errors,
+    "far": case_far,
+    "dot": case_dot,
 }
 
 

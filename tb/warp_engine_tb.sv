@@ -270,6 +270,7 @@ module warp_engine_tb;
 
   task automatic arm_frame();
     bit [31:0] image [bit [11:0]];
+    image.delete();
     for (int index = 0; index < int'(info[0]); index++)
       image[register_lines[index][43:32]] = register_lines[index][31:0];
 
@@ -558,6 +559,9 @@ module warp_engine_tb;
   function automatic int unsigned check_prefix();
     int unsigned count [int];
     int unsigned complete = 0;
+
+    // Cleared first, since Verilator 5.032 keeps a local associative array between calls
+    count.delete();
     foreach (written[word]) begin
       int tile = tile_of(word);
       if (count.exists(tile))
@@ -724,6 +728,54 @@ module warp_engine_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: far
+  // ------------------------------------------------------------------
+
+  // Stops one side of the memory model for a while, during a frame, after a number of bursts
+  task automatic stall(input bit writes, input int unsigned after_bursts, input int unsigned cycles);
+    for (int guard = 0; (writes ? monitor.write_bursts : monitor.read_bursts) < after_bursts; guard++) begin
+      if (guard > 40000)
+        fail($sformatf("no %s burst %0d to stall after", writes ? "write" : "read", after_bursts));
+      clk_cycles(1);
+    end
+    if (writes) begin
+      memory_model.aw_ready_percent = 0;
+      memory_model.w_ready_percent  = 0;
+    end else begin
+      memory_model.r_valid_percent  = 0;
+    end
+    clk_cycles(cycles);
+  endtask
+
+  // Held reads leave the frame waiting for texels, and held writes let finished tiles
+  // pile up inside the engine. The last frame is aborted while its writes are held.
+  task automatic test_far();
+    bit [31:0] status;
+    traffic("random");
+    setup_case("far");
+    for (int writes = 0; writes < 2; writes++) begin
+      prefill();
+      start_frame();
+      stall(writes, 3, 3000);
+      traffic("random");
+      wait_idle(status);
+      check_done(status, 0, 2'b01);
+      check_counts();
+      check_canvas(1);
+      clear_flags();
+      expect_quiet();
+    end
+
+    prefill();
+    start_frame();
+    stall(1, 8, 3000);
+    reg_write(CTRL, 32'h1 << ABORT);
+    traffic("random");
+    finish_aborted_frame();
+    full_frame();
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: reuse
   // ------------------------------------------------------------------
 
@@ -870,6 +922,18 @@ module warp_engine_tb;
       after_core_reset(1, 1);
       full_frame();
     end
+
+    // While idle after a one-pixel frame, the first since a core reset
+    load_case("dot");
+    load_source();
+    arm_frame();
+    program_case();
+    core_reset();
+    after_core_reset(0, 0);
+    full_frame();
+    core_reset();
+    after_core_reset(0, 0);
+    full_frame();
   endtask
 
   // ------------------------------------------------------------------
@@ -1288,7 +1352,25 @@ module warp_engine_tb;
       expect_register(address, shadow[address]);
     clear_flags();
 
+    // Every view disabled: one done, no traffic, counts of 0
+    for (int view = 0; view < 4; view++) begin
+      reg_write(view_register(view, VIEW_CTRL), 32'h0);
+      buffer_enable[view] = 0;
+    end
+    expected.delete();
+    start_frame();
+    wait_idle(status);
+    check_done(status, 0, 2'b01);
+    expect_register(PIXEL_COUNT, 32'h0);
+    expect_register(CLAMP_COUNT, 32'h0);
+    if (monitor.read_bursts != 0 || monitor.write_bursts != 0)
+      fail($sformatf("a frame with no view enabled made %0d read and %0d write bursts",
+                     monitor.read_bursts, monitor.write_bursts));
+    clear_flags();
+    expect_quiet();
+
     // A frame from restored descriptors
+    arm_frame();
     program_case();
     full_frame();
   endtask
@@ -1341,7 +1423,7 @@ module warp_engine_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d", test, seed);
     if (!(test inside {"workload", "mixed", "edges", "horizon", "reuse", "reset_core", "reset_cfg", "reset_both",
-                       "abort", "status", "errors"}))
+                       "abort", "status", "errors", "far"}))
       fail($sformatf("unknown test %s", test));
 
     fork
@@ -1378,5 +1460,6 @@ module warp_engine_tb;
   initial begin wait (running); if (test == "abort")      begin test_abort();          verdict(); end end
   initial begin wait (running); if (test == "status")     begin test_status();         verdict(); end end
   initial begin wait (running); if (test == "errors")     begin test_errors();         verdict(); end end
+  initial begin wait (running); if (test == "far")        begin test_far();            verdict(); end end
 
 endmodule
