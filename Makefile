@@ -86,13 +86,15 @@ $(eval $(call stage,2_4_pdn,pdn,$(FLOW_DIR)/2_3_pins.odb))
 $(eval $(call stage,2_5_tapcell,tapcell,$(FLOW_DIR)/2_4_pdn.odb))
 $(eval $(call stage,2_6_scan,scan,$(FLOW_DIR)/2_5_tapcell.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(FLOW_DIR)/2_6_scan.odb,$(TIMED)))
-$(eval $(call stage,3_2_repair,repair,$(FLOW_DIR)/3_1_global_place.odb,$(TIMED)))
-$(eval $(call stage,3_3_detail_place,detail_place,$(FLOW_DIR)/3_2_repair.odb,$(TIMED)))
+$(eval $(call stage,3_2_scan_stitch,scan_stitch,$(FLOW_DIR)/3_1_global_place.odb))
+$(eval $(call stage,3_3_repair,repair,$(FLOW_DIR)/3_2_scan_stitch.odb,$(TIMED)))
+$(eval $(call stage,3_4_detail_place,detail_place,$(FLOW_DIR)/3_3_repair.odb,$(TIMED)))
 
-.PHONY: floorplan global-place place
+.PHONY: floorplan global-place scan-stitch place
 floorplan:    $(FLOW_DIR)/2_6_scan.odb
 global-place: $(FLOW_DIR)/3_1_global_place.odb
-place:        $(FLOW_DIR)/3_3_detail_place.odb
+scan-stitch:  $(FLOW_DIR)/3_2_scan_stitch.odb
+place:        $(FLOW_DIR)/3_4_detail_place.odb
 
 # ------------------------------------------------------------------
 # Checks
@@ -103,31 +105,39 @@ CHECK_MODES := func func_aged shift
 # Constraints, macros and supplies of the placed design in every mode,
 # then signoff's early checks and the floorplan targets.
 .PHONY: ci-place
-ci-place: $(FLOW_DIR)/3_1_global_place.odb
+ci-place: $(FLOW_DIR)/3_2_scan_stitch.odb
 	for mode in $(CHECK_MODES); do \
-	  CHECK_MODE=$$mode CHECK_DB=3_1_global_place.odb $(OPENROAD) flow/check_place.tcl \
+	  CHECK_MODE=$$mode CHECK_DB=3_2_scan_stitch.odb $(OPENROAD) flow/check_place.tcl \
 	    > $(FLOW_DIR)/logs/check_place_$$mode.log 2>&1 \
 	    || { grep -h "^FAIL\|^check_place\|^Error" $(FLOW_DIR)/logs/check_place_$$mode.log; exit 1; }; \
 	  tail -1 $(FLOW_DIR)/logs/check_place_$$mode.log; \
 	done
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_global_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_1_global_place.def \
-	  --settings flow/settings.tcl --chains 0
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_scan_stitch.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_2_scan_stitch.def \
+	  --settings flow/settings.tcl --chains 12
 
 # The same targets after detailed placement, with the placed timing.
 .PHONY: check-place
-check-place: $(FLOW_DIR)/3_3_detail_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_3_detail_place.def \
-	  --settings flow/settings.tcl --chains 0
+check-place: $(FLOW_DIR)/3_4_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_4_detail_place.def \
+	  --settings flow/settings.tcl --chains 12
 	cat $(FLOW_DIR)/reports/cells.txt $(FLOW_DIR)/reports/setup_summary.rpt
+
+# Random bits through every chain of the stitched netlist
+.PHONY: scan-shift
+scan-shift: $(FLOW_DIR)/3_2_scan_stitch.odb
+	python3 scripts/scan_shift.py --netlist $(FLOW_DIR)/3_2_scan_stitch.v \
+	  --work $(FLOW_DIR)/scan_shift > $(FLOW_DIR)/logs/scan_shift.log 2>&1 \
+	  || { tail -14 $(FLOW_DIR)/logs/scan_shift.log; exit 1; }
+	tail -1 $(FLOW_DIR)/logs/scan_shift.log
 
 # ------------------------------------------------------------------
 # Tests
 # ------------------------------------------------------------------
 
 # The test command of the README, which CI runs.
-.PHONY: test test-model test-function xcheck
-test: test-model test-function xcheck ci-place
+.PHONY: test test-model test-function test-coverage xcheck
+test: test-model test-function test-coverage xcheck ci-place
 
 # Model tests, and the committed cases equal to freshly generated ones
 test-model:
@@ -138,6 +148,10 @@ test-model:
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# RTL line and branch coverage over every bench run
+test-coverage:
+	python3 scripts/coverage.py --out build/coverage
 
 xcheck:
 	XCHECK_OUT=build/xcheck scripts/reset_xcheck.sh

@@ -16,6 +16,19 @@ set_case_analysis 0 [get_ports scan_en]
 source $sdc_dir/ports.sdc
 
 # ------------------------------------------------------------------
+# Scan ports on clk
+# ------------------------------------------------------------------
+
+# The scan ports are idle while scan_en is low, but the SI pins at the
+# chain heads are still timed. A token budget of 100 ps leaves most of
+# the period to the wire between the west edge and the farthest chain end.
+set scan_outside [at_mean_arrival clk]
+set_input_delay  {*}$scan_outside -max 100 [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0   [get_ports {scan_out[*]}]
+
+# ------------------------------------------------------------------
 # Crossings between pclk and clk
 # ------------------------------------------------------------------
 

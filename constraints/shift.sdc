@@ -22,6 +22,9 @@ source $sdc_dir/ports.sdc
 # Scan ports on clk
 # ------------------------------------------------------------------
 
+# The tester drives scan_in and scan_en up to 4 ns after its clock edge
+# and strobes scan_out 4 ns before the next, which leaves 6 ns of the
+# 10 ns period for the wire between the west edge and any chain end.
 set scan_outside [at_mean_arrival clk]
 set_input_delay  {*}$scan_outside -max 4000 [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$scan_outside -min 0    [get_ports {scan_en scan_in[*]}]

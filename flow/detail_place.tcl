@@ -3,15 +3,15 @@
 # Legal placement and the placed timing record
 # ------------------------------------------------------------------
 
-set stage_input 3_2_repair.odb
+set stage_input 3_3_repair.odb
 source [file dirname [info script]]/load.tcl
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-write_db  $build_dir/3_3_detail_place.odb
-write_def $build_dir/3_3_detail_place.def
+write_db  $build_dir/3_4_detail_place.odb
+write_def $build_dir/3_4_detail_place.def
 
 # ------------------------------------------------------------------
 # Setup at SS in func_aged

@@ -3,7 +3,7 @@
 # Port buffers, electrical and setup repair at both corners
 # ------------------------------------------------------------------
 
-set stage_input 3_1_global_place.odb
+set stage_input 3_2_scan_stitch.odb
 source [file dirname [info script]]/load.tcl
 
 # ------------------------------------------------------------------
@@ -38,4 +38,4 @@ repair_timing -setup -setup_margin $setup_margin -max_passes $max_repair_passes
 repair_design
 global_connect
 
-write_db $build_dir/3_2_repair.odb
+write_db $build_dir/3_3_repair.odb

@@ -315,57 +315,94 @@ def layers(design, settings, report):
                  "straps on the flow's power layers", settings["power_layers"])
 
 
-def scan(design, directions, expected, report):
+def trace_chains(design, directions):
+    """Follows each scan_out back through SI pins to its scan_in."""
     components = design["components"]
-    flops = [name for name, component in components.items() if component["master"].startswith("SDFH")]
-    plain = [name for name, component in components.items()
-             if re.match(r"^(DFF|DHL|DLL)", component["master"])]
-    report.check(flops and not plain, "every flop scan-replaced",
-                 f"{len(flops)} SDFH, {len(plain)} other")
-
-    pins_of = defaultdict(dict)
-    for net, connections in design["nets"].items():
-        for instance, pin in connections:
-            pins_of[instance][pin] = net
-    sinks = defaultdict(list)
+    pins_of, drivers = defaultdict(dict), {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             if instance == "PIN":
+                if pin.startswith("scan_in"):
+                    drivers[net] = (instance, pin)
                 continue
-            if directions[components[instance]["master"]].get(pin) == "INPUT":
-                sinks[net].append((instance, pin))
+            pins_of[instance][pin] = net
+            if directions[components[instance]["master"]].get(pin) == "OUTPUT":
+                drivers[net] = (instance, pin)
 
-    # A chain runs from scan_in through SI pins and QN to scan_out, across
-    # buffers, inverters and lockup latches.
-    chains = []
+    # A chain may pass buffers, inverters and lockup latches. Anything
+    # else behind an SI pin ends the trace with the chain open.
+    chains = {}
     for port in sorted(design["pins"]):
-        if not port.startswith("scan_in"):
+        if not port.startswith("scan_out"):
             continue
-        net, length, seen = port, 0, set()
-        while net and net not in seen:
-            seen.add(net)
-            if any(instance == "PIN" and pin.startswith("scan_out") for instance, pin in design["nets"].get(net, [])):
-                chains.append(length)
+        net = next((name for name, connections in design["nets"].items()
+                    if ("PIN", port) in connections), None)
+        chain = {"flops": [], "lockups": [], "ends": [], "head": None, "open": None}
+        seen, behind_end = set(), True
+        while chain["head"] is None and chain["open"] is None:
+            if net is None:
+                chain["open"] = f"SI of {chain['flops'][-1]} unconnected" if chain["flops"] else "unconnected"
                 break
-            following = None
-            for instance, pin in sinks.get(net, []):
-                master = components[instance]["master"]
-                if master.startswith("SDFH") and pin == "SI":
-                    length += 1
-                    following = pins_of[instance].get("QN")
-                    break
-                if re.match(r"^(BUF|INV|HB|DLL)", master):
-                    outputs = [p for p, d in directions[master].items() if d == "OUTPUT"]
-                    following = pins_of[instance].get(outputs[0]) if outputs else None
-                    break
-            net = following
+            instance, pin = drivers.get(net, (None, None))
+            master = components[instance]["master"] if instance in components else ""
+            if instance == "PIN":
+                chain["head"] = pin
+            elif instance is None or instance in seen:
+                chain["open"] = f"net {net} has no driver" if instance is None else f"loop at {instance}"
+            elif master.startswith("SDFH") and pin == "QN":
+                chain["flops"].append(instance)
+                if behind_end:
+                    chain["ends"].append(instance)
+                behind_end = False
+                net = pins_of[instance].get("SI")
+            elif master.startswith("DLL"):
+                chain["lockups"].append(instance)
+                behind_end = True
+                net = pins_of[instance].get("D")
+            elif re.match(r"^(BUF|INV|HB)", master):
+                net = pins_of[instance].get("A")
+            else:
+                chain["open"] = f"{instance} ({master}) drives the chain"
+            seen.add(instance)
+        chain["flops"].reverse()
+        chains[port] = chain
+    return chains
+
+
+def scan(design, directions, expected, report):
+    components = design["components"]
+    chains = trace_chains(design, directions)
+    stitched = {port: chain for port, chain in chains.items()
+                if chain["head"] and chain["head"].replace("scan_in", "") == port.replace("scan_out", "")}
+    lockups = {name for chain in stitched.values() for name in chain["lockups"]}
+
+    flops = [name for name, component in components.items() if component["master"].startswith("SDFH")]
+    plain = [name for name, component in components.items()
+             if re.match(r"^(DFF|DHL|DLL)", component["master"]) and name not in lockups]
+    report.check(flops and not plain, "every flop scan-replaced",
+                 f"{len(flops)} SDFH, {len(plain)} other, {len(lockups)} lockup latches")
+
     if expected == 0:
-        report.check(not chains, "scan chains not yet stitched", f"{len(chains)} chains found")
-    else:
-        balanced = chains and max(chains) - min(chains) <= 1
-        report.check(len(chains) == expected and balanced and sum(chains) == len(flops),
-                     f"{expected} balanced scan chains",
-                     f"{len(chains)} chains, lengths {min(chains or [0])} to {max(chains or [0])}")
+        report.check(not stitched, "scan chains not yet stitched", f"{len(stitched)} chains found")
+        return
+
+    lengths = [len(chain["flops"]) for chain in stitched.values()]
+    opened = [f"{port}: {chain['open'] or 'reaches ' + str(chain['head'])}"
+              for port, chain in chains.items() if port not in stitched]
+    report.check(len(stitched) == expected and not opened, f"{expected} chains, scan_in to scan_out",
+                 f"{len(stitched)} chains" + (f"; {'; '.join(opened[:3])}" if opened else ""))
+    report.check(bool(lengths) and max(lengths) - min(lengths) <= 1, "chains balanced within one flop",
+                 f"lengths {min(lengths or [0])} to {max(lengths or [0])}")
+    on_chains = {name for chain in stitched.values() for name in chain["flops"]}
+    report.check(len(on_chains) == sum(lengths) == len(flops), "every scan flop on one chain",
+                 f"{sum(lengths)} on chains, {len(on_chains)} distinct, {len(flops)} SDFH")
+
+    # sync_2ff and reset_sync both name their first stage meta. Neither a
+    # chain's tail nor a flop ahead of a lockup latch may be one.
+    first_stage = re.compile(r"\.meta(\$|$)")
+    ends = [name for chain in stitched.values() for name in chain["ends"]]
+    bad = [name for name in ends if first_stage.search(name)]
+    report.check(not bad, "no chain ends on a synchronizer", "; ".join(bad[:3]))
 
 
 # ------------------------------------------------------------------

@@ -56,6 +56,28 @@ name      = "irq"
 modes     = ["shift"]
 output_ns = [0.0, 5.5]
 
+# The scan ports are idle in the functional modes, with a token budget
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func", "func_aged"]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "func_aged"]
+output_ns = [0.0, 0.100]
+
+# The tester takes 4 ns of the 10 ns shift cycle on each side
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
 # ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
@@ -102,3 +124,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from pclk to clk"
