@@ -22,7 +22,10 @@ export SDC_FILE       ?= $(REPO_DIR)/constraints/func_aged.sdc
 # ------------------------------------------------------------------
 
 export CORNER          = WC
-export ASAP7_USE_VT    = RVT LVT SLVT
+
+# LVT comes first, so flops, buffers and ties are LVT. SLVT is left to
+# timing repair, which keeps its share under the specification's limit.
+export ASAP7_USE_VT    = LVT RVT
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -34,10 +37,19 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 # ------------------------------------------------------------------
 
 export SYNTH_HDL_FRONTEND     = slang
-export ABC_CLOCK_PERIOD_IN_PS = 943
+# ABC sees only cell delays at SS. Of the 943 ps cycle, uncertainty (30),
+# clock to output (90) and setup (40) leave 783 ps, which the aging and
+# OCV derates (1.092 x 1.05) reduce to 683 ps, and wires take a further
+# 15%. With the full period as its target, ABC recovered area on adders
+# that then missed by 350 ps after placement.
+export ABC_CLOCK_PERIOD_IN_PS = 580
 export SYNTH_REPEATABLE_BUILD = 1
 
 # The platform's adder map builds every adder as a ripple chain of FAx1
 # cells, which ABC cannot restructure. Without it ABC maps the adders for
 # delay: placed WNS went from -1.91 to -1.19 ns for 14% more cells.
 export ADDER_MAP_FILE         =
+
+# Yosys's own quick ABC pass is skipped, so that the mapping ABC starts
+# from the adders' parallel-prefix structure.
+export SYNTH_ARGS             = -noabc
