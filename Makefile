@@ -27,8 +27,9 @@ ORFS_RESULTS   := $(ORFS_WORK)/results/asap7/warp_engine/$(VARIANT)
 ORFS_REPORTS   := $(ORFS_WORK)/reports/asap7/warp_engine/$(VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command
-# line. DFFHQx4 has no scan twin.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# line. DFFHQx4 has no scan twin. RVT is barred so that synthesis maps to
+# LVT, which took the unplaced netlist from -381 to -139 ns of TNS.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 OPENROAD       := BUILD_DIR=$(FLOW_DIR) openroad -no_init -exit -threads $(NUM_CORES)
 SIGNOFF_CONFIG := signoff/warp_engine.toml

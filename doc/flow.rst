@@ -30,8 +30,10 @@ Power grid                  ``pdn.tcl``           ``2_4_pdn.odb``
 Taps and end caps           ``tapcell.tcl``       ``2_5_tapcell.odb``
 Scan replacement            ``scan.tcl``          ``2_6_scan.odb``, ``reports/scan.txt``
 Global placement            ``global_place.tcl``  ``3_1_global_place.odb`` and ``.def``
-Timing repair               ``repair.tcl``        ``3_2_repair.odb``
-Detailed placement          ``detail_place.tcl``  ``3_3_detail_place.odb`` and ``.def``,
+Scan stitching              ``scan_stitch.tcl``   ``3_2_scan_stitch.odb``, ``.def`` and ``.v``,
+                                                  ``reports/scan_chains.txt``
+Timing repair               ``repair.tcl``        ``3_3_repair.odb``
+Detailed placement          ``detail_place.tcl``  ``3_4_detail_place.odb`` and ``.def``,
                                                   ``reports/setup_slow.rpt``, ``cells.txt``
 =========================== ===================== ============================================
 
@@ -43,21 +45,36 @@ rebuilds nothing. Logs are written to ``build/flow/rtl/logs/``. All runs use
 eight threads, because placement and repair give repeatable results only at
 a fixed thread count.
 
-Synthesis maps to the slow (WC) Liberty views with RVT as the first
-threshold voltage, followed by LVT and SLVT. DFFHQx4 is placed on the
-don't-use list because it has no scan twin. The RTL is read by the slang
-frontend, since it uses packages and packed structures.
+Synthesis maps to the slow (WC) Liberty views and to LVT cells alone. RVT
+is read for the ICGx4 cell that ``clock_gate`` instantiates, but every
+other RVT cell is on the don't-use list, and SLVT is left to timing repair.
+DFFHQx4 is on the list too, because it has no scan twin. Yosys builds
+Booth multipliers and carry-save adder trees (``-booth -arith_tree``) and
+skips its own quick ABC pass, and ABC maps for a delay target of 580 ps.
+That target is the 943 ps cycle less uncertainty (30 ps), clock to output
+(90 ps) and setup (40 ps), divided by the aging and OCV derates (1.092 x
+1.05), less 15% for wires. The platform's adder map is not used, because
+its ripple chains of FAx1 cannot be restructured by ABC. The RTL is read
+by the slang frontend, since it uses packages and packed structures.
 
 The timed stages load the slow (SS) and fast (FF) corners together and the
 ``func_aged`` constraints. The SRAM macros have a typical view only, which
 is loaded into both corners.
+
+ABC drives large fan-outs through chains of buffers, each taking ten
+loads and the next buffer. Before global placement, ``repair_timing``
+therefore removes the buffers on failing paths and sizes up their drivers,
+with no wires yet, as the stock flow does at its floorplan stage.
 
 Global placement is routability-driven. In timing-driven mode the placer
 repairs and rebuffers the whole netlist at every timing iteration, and on
 the full netlist the first iteration had not ended after 40 minutes, with
 its changes kept or virtual. ``repair.tcl`` therefore repairs timing on the
 placed result, at both corners. The setting ``timing_driven_place`` turns
-the mode back on. Hold is not repaired before the clock trees are built,
+the mode back on. After ``repair_timing``, every cell on a failing path is
+given its SLVT twin, worst paths first, until SLVT cells make up 27% of the
+instances, and ``repair_timing`` runs again. The cap leaves room below the
+specification's 32% for the clock trees and hold buffers. Hold is not repaired before the clock trees are built,
 because ideal clocks give no useful hold figures.
 
 2 Floorplan
@@ -184,6 +201,29 @@ the full netlist for over 45 minutes. ``repair.tcl`` rebuilds the tree by
 placement, with the case analysis of ``scan_en`` lifted, because
 ``repair_design`` passes over nets that a case value holds constant.
 
+2.6 Scan chains
+---------------
+
+``scan_stitch.tcl`` stitches the chains after global placement, so that
+repair buffers their nets. Each flop's clock net is followed back through
+buffers and clock gates to ``clk`` or ``pclk``. The ``pclk`` flops come
+first and the ``clk`` flops after them, and the list is cut into twelve
+chains whose lengths differ by at most one flop. Each domain's share is
+split into regions of exact flop count, cut along the longer side each
+time, and every region is walked in a serpentine. The one chain that holds
+flops of both domains passes through a DLLx1 lockup latch placed beside the
+last ``pclk`` flop and clocked by it. No chain ends on the first stage of a
+synchronizer. ``scan_in[i]`` drives the head of chain i and the last QN
+drives ``scan_out[i]``, so every chain inverts at each flop.
+``reports/scan_chains.txt`` lists each chain's length, head, tail and
+lockup latch.
+
+``make scan-shift`` shifts 64 random bits, followed by zeros, through every
+chain of the stitched netlist in Icarus with the kit's cell models, and
+checks that each ``scan_out`` shows them after exactly the chain's length,
+with the inversion of each flop. It prints SCAN PASS or SCAN FAIL with a
+line per chain.
+
 3 Constraints
 =============
 
@@ -210,7 +250,7 @@ the mean clock arrival at the registers.
 4 Checks
 ========
 
-``make ci-place`` runs synthesis and the stages through global placement.
+``make ci-place`` runs synthesis and the stages through scan stitching.
 It then reads every mode's constraints in a fresh session and fails on any
 warning while they are read (a name that matches nothing), on an
 unconstrained endpoint, an unclocked register, a loop, or a port without a
@@ -226,8 +266,9 @@ L and its proportions, utilization of the L within 5 points of 54%, macro
 halos, regions and orientations (R0 or MY), the packer channel, pin edges,
 signal layers of M7 and below, the M8 and M9 mesh with no straps on M6 or
 M7, and scan replacement. ``--chains 0`` expects the chains to be
-unstitched, and ``--chains 12`` requires twelve chains balanced within one
-flop.
+unstitched, and ``--chains 12`` traces twelve chains from ``scan_out`` back
+to ``scan_in``, balanced within one flop, with every scan flop on one chain
+and no chain ending on a synchronizer's first stage.
 
 5 Results
 =========

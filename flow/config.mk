@@ -23,8 +23,10 @@ export SDC_FILE       ?= $(REPO_DIR)/constraints/func_aged.sdc
 
 export CORNER          = WC
 
-# LVT comes first, so flops, buffers and ties are LVT. SLVT is left to
-# timing repair, which keeps its share under the specification's limit.
+# Synthesis maps to LVT alone (the Makefile bars the RVT cells), so flops,
+# buffers and ties are LVT. RVT is read only for the ICGx4 that clock_gate
+# instantiates. SLVT is left to timing repair, which keeps its share under
+# the specification's limit.
 export ASAP7_USE_VT    = LVT RVT
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
@@ -40,8 +42,8 @@ export SYNTH_HDL_FRONTEND     = slang
 # ABC sees only cell delays at SS. Of the 943 ps cycle, uncertainty (30),
 # clock to output (90) and setup (40) leave 783 ps, which the aging and
 # OCV derates (1.092 x 1.05) reduce to 683 ps, and wires take a further
-# 15%. With the full period as its target, ABC recovered area on adders
-# that then missed by 350 ps after placement.
+# 15%. A target of 400 ps gave exactly the same netlist, so the mapping
+# does not follow it closely.
 export ABC_CLOCK_PERIOD_IN_PS = 580
 export SYNTH_REPEATABLE_BUILD = 1
 
@@ -51,5 +53,8 @@ export SYNTH_REPEATABLE_BUILD = 1
 export ADDER_MAP_FILE         =
 
 # Yosys's own quick ABC pass is skipped, so that the mapping ABC starts
-# from the adders' parallel-prefix structure.
-export SYNTH_ARGS             = -noabc
+# from the adders' parallel-prefix structure. Multipliers are Booth
+# encoded and sums of several terms become carry-save trees: the netlist
+# then missed by 257 ps without wires, against 271 ps with array
+# multipliers and adder chains.
+export SYNTH_ARGS             = -noabc -booth -arith_tree

@@ -10,6 +10,12 @@ source [file dirname [info script]]/load.tcl
 # whole netlist at each timing iteration. On the full netlist the first
 # iteration had not ended after 40 minutes, kept or virtual, so placement
 # is routability-driven and repair.tcl repairs timing on the result.
+# ABC strings its fan-out buffers in series, up to seven BUFx2 ahead of
+# one lane's weight product (R03). As in the stock flow, buffers on
+# failing paths are removed and their drivers sized up before placement.
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap" \
+  -max_passes $max_repair_passes
+
 set placement_modes -routability_driven
 if {$timing_driven_place} {
   lappend placement_modes -timing_driven

@@ -109,11 +109,14 @@ set power_layers         {M1 M2 M5 M8 M9}
 
 set tap_distance         25
 set port_buffer          BUFx4_ASAP7_75t_R
-set tie_ports            {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H}
+set tie_ports            {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 set place_density        0.65
 set timing_driven_place  0
 set setup_margin         0
 set max_repair_passes    10
+set slvt_share_cap       0.27
+set slvt_rounds          6
+set slvt_path_count      20000
 
 # ------------------------------------------------------------------
 # Timing views
