@@ -13,15 +13,16 @@ Configuration is over APB4. The block is implemented flat on ASAP7 at
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the placed trial netlist of run R03 (`runs/r03_retimed_placement.rst`): the L with its empty north-east notch, lane 0's banks on the north edge, lane 1's on the west edge and the two output buffers in the foot.
+The picture shows the placed netlist of run R05 (`runs/r05_booth_slvt.rst`): the L with its empty north-east notch, lane 0's banks on the north edge, lane 1's on the west edge and the two output buffers in the foot.
 
 ## Status
 
 The block is **not signed off**. The full RTL, the testbench and the flow
-through detailed placement exist. The synthesized netlist is about four
-times the planned size, and placed timing at SS is far from the period.
-Routing, clock trees, the hand-off views and the full sign-off run have not
-been reached. Every open item is listed in `signoff/pending`.
+through detailed placement with stitched scan chains exist. The
+synthesized netlist is about five times the planned size, and placed
+setup at SS in `func_aged` misses by 115 ps. Clock trees, routing, the
+hand-off views and the full sign-off run have not been reached in the
+committed flow. Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -31,21 +32,26 @@ estimated wire parasitics.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Resident rate, pixels per 1000 cycles | at least 500 | 548 | 5c13f74, signoff bench (RTL, CI) |
-| Mean probe count of that run, x100 | 380 to 400 | 390 | 5c13f74, signoff bench (RTL, CI) |
-| Frame rate, pixels per 1000 cycles (fills included) | reported | 507 | 5c13f74, signoff bench (RTL, CI) |
-| Bench runs on RTL | all pass | 11 of 11 | 5c13f74, signoff bench (CI) |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 16, survivors listed in `doc/verification.rst` | 5c13f74, signoff mutants (CI) |
-| Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 180,617 with the adder map, 213,758 for the retimed RTL without it (the flow's setting) | f84ea59 R01; 5c13f74 R03 |
-| Setup WNS at SS, func_aged, placed (before setup repair) | within 47 ps of 0 | -789 ps, TNS -1,224 ns | 5c13f74, R03 |
-| SLVT share of instances | at most 32% | 10.9% (synthesis with the adder map) | f84ea59, R01 |
-| Utilization of the L | 54% | 52.7% placed after repair_design | 5c13f74, R03 |
+| Resident rate, pixels per 1000 cycles | at least 500 | 548 | 3f2a627, signoff bench (RTL) |
+| Mean probe count of that run, x100 | 380 to 400 | 390 | 3f2a627, signoff bench (RTL) |
+| Frame rate, pixels per 1000 cycles (fills included) | reported | 507 | 3f2a627, signoff bench (RTL) |
+| Bench runs on RTL | all pass | 12 of 12 | 3f2a627, signoff bench |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 16, survivors listed in `doc/verification.rst` | 096f51d RTL with the 3f2a627 bench, signoff mutants |
+| RTL coverage, lines / branches | 90% / 90% | 99.3% / 99.9% (`scripts/coverage.py`); signoff coverage passes | 3f2a627 |
+| Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 245,005 | e2998a7, R05 |
+| Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -115 ps, TNS -13 ns | e2998a7, R05 |
+| SLVT share of instances | at most 32% | 14.4% placed | e2998a7, R05 |
+| Utilization of the L | 54% | 53.6% placed | e2998a7, R05 |
+| Scan chains | 12, balanced within one flop | 12 of 2,008 or 2,009 flops, one lockup latch | e2998a7, R05 |
 | Clock skew / clock slew | 80 ps / 50 ps | not reached | |
 | Static IR drop per rail | 2.5% | not reached | |
 | Signals on M1 to M7, power on M8 and M9 | | set in the flow, not routed | |
 | DRC, LVS, antennas | clean | not reached | |
 
-Also measured: RTL line and branch coverage 99.2% and 96.9% (the bench's own Verilator coverage run, not yet a CI check), the four-state reset check passes (CI), and signoff's early checks pass on the globally placed database (CI).
+Also measured: the four-state reset check passes (CI), signoff's early
+checks pass on the globally placed database (CI), and the scan shift
+simulation passed through all twelve chains of a trial database
+(`make scan-shift`, not yet on R05).
 
 The timing is flat: the block is one level, so no hierarchy script is
 needed.
@@ -59,9 +65,11 @@ kit that the flow installs.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, lock, design, bench and mutants, the four-state reset check, and the flow through global placement with its checks |
+| `make test` | the test command: model tests, lock, design, bench and mutants, coverage, the four-state reset check, and the flow through scan stitching with its checks |
 | `make synth` | ORFS synthesis into `build/flow/rtl/` |
 | `make place` | the project's stages through detailed placement |
+| `make scan-shift` | random bits through every chain of the stitched netlist (Icarus) |
+| `python3 scripts/coverage.py` | RTL line and branch coverage over every bench run |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` |
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
 
