@@ -32,11 +32,11 @@ estimated wire parasitics.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Resident rate, pixels per 1000 cycles | at least 500 | 548 | 3f2a627, signoff bench (RTL) |
-| Mean probe count of that run, x100 | 380 to 400 | 390 | 3f2a627, signoff bench (RTL) |
-| Frame rate, pixels per 1000 cycles (fills included) | reported | 507 | 3f2a627, signoff bench (RTL) |
-| Bench runs on RTL | all pass | 12 of 12 | 3f2a627, signoff bench |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 16, survivors listed in `doc/verification.rst` | 096f51d RTL with the 3f2a627 bench, signoff mutants |
+| Resident rate, pixels per 1000 cycles | at least 500 | 548 | 34968df, signoff bench (RTL, clean-clone CI run) |
+| Mean probe count of that run, x100 | 380 to 400 | 390 | 34968df, signoff bench (RTL, clean-clone CI run) |
+| Frame rate, pixels per 1000 cycles (fills included) | reported | 507 | 34968df, signoff bench (RTL, clean-clone CI run) |
+| Bench runs on RTL | all pass | 12 of 12 | 34968df, signoff bench |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 16, survivors listed in `doc/verification.rst` | 34968df, signoff mutants (clean-clone CI run) |
 | RTL coverage, lines / branches | 90% / 90% | 99.3% / 99.9% (`scripts/coverage.py`); signoff coverage passes | 3f2a627 |
 | Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 245,005 | e2998a7, R05 |
 | Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -115 ps, TNS -13 ns | e2998a7, R05 |
@@ -49,9 +49,9 @@ estimated wire parasitics.
 | DRC, LVS, antennas | clean | not reached | |
 
 Also measured: the four-state reset check passes (CI), signoff's early
-checks pass on the globally placed database (CI), and the scan shift
-simulation passed through all twelve chains of a trial database
-(`make scan-shift`, not yet on R05).
+checks pass on the stitched database (CI), and the scan shift simulation
+passed through all twelve chains of R05's stitched netlist
+(`make scan-shift`, SCAN PASS, 148 s).
 
 The timing is flat: the block is one level, so no hierarchy script is
 needed.
