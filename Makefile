@@ -98,6 +98,70 @@ scan-stitch:  $(FLOW_DIR)/3_2_scan_stitch.odb
 place:        $(FLOW_DIR)/3_4_detail_place.odb
 
 # ------------------------------------------------------------------
+# Clock trees, routing and finishing
+# ------------------------------------------------------------------
+
+# These stages run at three threads, at which their trial runs were
+# made, and repeat exactly at that count.
+ROUTE_CORES    := 3
+OPENROAD_ROUTE := BUILD_DIR=$(FLOW_DIR) openroad -no_init -exit -threads $(ROUTE_CORES)
+
+# route_stage NAME, SCRIPT, INPUT, MORE INPUTS
+define route_stage
+$(FLOW_DIR)/stamps/$(1): $(3) FORCE
+	$$(call stamp,$(3) flow/$(2).tcl flow/settings.tcl $(4))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)
+	$$(OPENROAD_ROUTE) flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1
+endef
+
+$(eval $(call route_stage,4_1_cts,cts,$(FLOW_DIR)/3_4_detail_place.odb,$(TIMED)))
+$(eval $(call route_stage,5_1_grt,global_route,$(FLOW_DIR)/4_1_cts.odb,$(TIMED)))
+$(eval $(call route_stage,5_2_route,detail_route,$(FLOW_DIR)/5_1_grt.odb))
+$(eval $(call route_stage,5_3_fill,fill,$(FLOW_DIR)/5_2_route.odb))
+$(eval $(call route_stage,6_final,report,$(FLOW_DIR)/5_3_fill.odb,$(TIMED)))
+
+.PHONY: cts global-route route final
+cts:          $(FLOW_DIR)/4_1_cts.odb
+global-route: $(FLOW_DIR)/5_1_grt.odb
+route:        $(FLOW_DIR)/5_2_route.odb
+final:        $(FLOW_DIR)/6_final.odb
+
+# The GDS is streamed from the final DEF with the kit's layer map, LEFs
+# and cell GDS, all read in place. The generated layer properties name
+# the LEFs relative to the DEF's folder, so both stay in the flow folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+KIT_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: gds
+gds: $(FLOW_DIR)/6_final.gds
+
+# The kit has no GDS of the SRAMs, which stay empty cells.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW_DIR)/klayout.lyt \
+	  --lef-files $(KIT_LEFS) --reference-dir $(FLOW_DIR)
+	cd $(FLOW_DIR) && GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=warp_engine \
+	  -rd in_def=6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=6_final.gds -rd tech_file=klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1
+
+# Views in one session a corner
+VIEW_CORNERS := SS TT FF
+
+define view
+$(FLOW_DIR)/views/$(1)/warp_engine_$(1).lib: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/settings.tcl
+	VIEW_CORNER=$(1) $$(OPENROAD_ROUTE) flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(corner))))
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(corner)/warp_engine_$(corner).lib)
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 
@@ -131,6 +195,21 @@ scan-shift: $(FLOW_DIR)/3_2_scan_stitch.odb
 	  --work $(FLOW_DIR)/scan_shift > $(FLOW_DIR)/logs/scan_shift.log 2>&1 \
 	  || { tail -14 $(FLOW_DIR)/logs/scan_shift.log; exit 1; }
 	tail -1 $(FLOW_DIR)/logs/scan_shift.log
+
+# Sign-off of the final layout and the project's own checks. Every check
+# runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: $(FLOW_DIR)/6_final.gds views
+	failed=0; \
+	signoff run $(SIGNOFF_CONFIG) || failed=1; \
+	python3 scripts/check_clock_tree.py --db $(FLOW_DIR)/6_final.odb --def $(FLOW_DIR)/6_final.def \
+	  --out build/check_clock_tree --threads $(ROUTE_CORES) || failed=1; \
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_final.def \
+	  --settings flow/settings.tcl --chains 12 || failed=1; \
+	python3 scripts/scan_shift.py --netlist $(FLOW_DIR)/6_final.v \
+	  --work $(FLOW_DIR)/scan_shift_final || failed=1; \
+	XCHECK_OUT=build/xcheck scripts/reset_xcheck.sh || failed=1; \
+	exit $$failed
 
 # ------------------------------------------------------------------
 # Tests

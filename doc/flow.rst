@@ -35,6 +35,12 @@ Scan stitching              ``scan_stitch.tcl``   ``3_2_scan_stitch.odb``, ``.de
 Timing repair               ``repair.tcl``        ``3_3_repair.odb``
 Detailed placement          ``detail_place.tcl``  ``3_4_detail_place.odb`` and ``.def``,
                                                   ``reports/setup_slow.rpt``, ``cells.txt``
+Clock trees and repair      ``cts.tcl``           ``4_1_cts.odb``, ``reports/cts_tree.txt``
+Global route                ``global_route.tcl``  ``5_1_grt.odb``, ``reports/grt.txt``
+Detailed route              ``detail_route.tcl``  ``5_2_route.odb``
+Fill                        ``fill.tcl``          ``5_3_fill.odb``
+Final reports               ``report.tcl``        ``6_final.odb`` and ``.def``
+Views, one corner a session ``views.tcl``         ``views/CORNER/``
 =========================== ===================== ============================================
 
 A stage is run again when the content of one of its inputs changes, which
@@ -223,6 +229,26 @@ chain of the stitched netlist in Icarus with the kit's cell models, and
 checks that each ``scan_out`` shows them after exactly the chain's length,
 with the inversion of each flop. It prints SCAN PASS or SCAN FAIL with a
 line per chain.
+
+2.7 Clock trees and routing
+---------------------------
+
+``cts.tcl`` disconnects the SRAM clock pins, places a buffer beside the
+``clk`` pin and the root buffer straight above it at 44% of the height,
+builds both trees with their trunk nets estimated on M6 and M7, and hangs
+each SRAM clock pin on the register tree through a leaf buffer of its
+own. Nets whose clock slew exceeds the target get a stronger driver or new
+leaf buffers. The constraints are then read again with the tree built, and
+setup and hold are repaired with both corners loaded. ``global_route.tcl``
+gives the trunk nets a rule of double width and spacing on M6 and M7,
+keeps leaf nets on M2 to M5, routes globally, repairs hold and antennas,
+and stops when a leaf net has guides above M5. ``make signoff`` runs
+``signoff run`` on the final database and GDS, ``scripts/check_clock_tree.py``
+(clock slew at every pin of both trees, skew, and tree layers, at each
+corner and mode), ``scripts/check_floorplan.py`` and the scan shift
+simulation, and fails if any of them fails. These stages have so far been
+tried through global route only (runs R06), so the stages after it and
+``make signoff`` have not run.
 
 3 Constraints
 =============

@@ -119,6 +119,49 @@ set slvt_rounds          6
 set slvt_path_count      20000
 
 # ------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------
+
+set clock_root_y           0.44
+set clock_port_offset      1.08
+set clock_port_buffer      BUFx16f_ASAP7_75t_SL
+set clock_root_buffer      BUFx24_ASAP7_75t_SL
+set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_gate_buffer      BUFx16f_ASAP7_75t_SL
+set clock_leaf_buffer      BUFx8_ASAP7_75t_SL
+set sram_clock_buffer      BUFx8_ASAP7_75t_SL
+set sram_buffer_offset     3.5
+set clock_cluster_size     10
+set clock_cluster_diameter 30
+set clock_branching        10
+set clock_buffer_distance  50
+set clock_wire_layers      {M6 M7}
+set clock_leaf_target      45
+set clock_trunk_target     48
+set clock_group_span       30
+set clock_repair_passes    4
+set clock_slew_limit       50
+set clock_skew_limit       80
+
+# ------------------------------------------------------------------
+# Repair on the clock trees
+# ------------------------------------------------------------------
+
+set hold_margin            15
+set tree_repair_passes     5
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set clock_trunk_layers     M6-M7
+set clock_leaf_layers      M2-M5
+set clock_ndr              clock_trunk
+set clock_ndr_spacing      {M6:M7 *2}
+set layer_adjustments      {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set antenna_passes         3
+
+# ------------------------------------------------------------------
 # Timing views
 # ------------------------------------------------------------------
 
@@ -137,3 +180,17 @@ foreach vt {RVT LVT SLVT} {
 if {![info exists sdc_file]} {
   set sdc_file constraints/func_aged.sdc
 }
+
+# ------------------------------------------------------------------
+# Fill, parasitics and views
+# ------------------------------------------------------------------
+
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set gds_files        [list $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+                           $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+                           $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# Corner names of the sign-off, the Liberty corner of each
+set view_corners     {SS SS TT TT FF FF}

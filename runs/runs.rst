@@ -19,10 +19,13 @@ R02b  f84ea59   detailed placement    -1,199     -1,536     n/r    n/r        n/
 R03   5c13f74   detailed placement    -789       -1,224     n/r    n/r        n/r   32,439
 R04   09e2a1a   detailed placement    -386       -1,030     n/r    n/r        n/r   33,393
 R05   e2998a7   detailed placement    -115       -13        n/r    n/r        n/r   35,818
+R06   see rec.  global route, trial   -463       -808       +7.9   0          n/r   n/r
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
 R02a uses the platform's adder map and R02b and R03 do not. R03 is the
 retimed RTL. R01 to R03 did not repair setup, and R04 and R05 did. R04 and
 R05 place the RTL of commit 096f51d with the flow of the commit given, and
-R05 is the first with stitched scan chains. The areas are those of
+R05 is the first with stitched scan chains. R06 tried the clock tree and
+global route stages on a database that belongs to no commit, and its hold
+figure is the worst of SS and FF. The areas are those of
 synthesis, macros included.

@@ -1,0 +1,219 @@
+# ------------------------------------------------------------------
+# global_route.tcl
+# Clock layers and rule, global route, hold and antennas
+# ------------------------------------------------------------------
+
+set stage_input 4_1_cts.odb
+set sdc_file    ""
+source [file dirname [info script]]/load.tcl
+set sdc_file    constraints/func_aged.sdc
+
+set block   [ord::get_db_block]
+set tech    [[ord::get_db] getTech]
+set reports $build_dir/reports
+file mkdir $reports
+
+# The constraints are read with the tree built, so that clocks are
+# propagated and the port budgets count from the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# ------------------------------------------------------------------
+# Clock nets
+# ------------------------------------------------------------------
+
+proc is_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]}]
+}
+
+# Nets of both trees, split into leaf nets, which reach a register or
+# SRAM clock pin, and the trunk nets above them
+proc clock_nets {} {
+  global block
+  set leaves {}
+  set trunks {}
+  set queue  [list [$block findNet clk] [$block findNet pclk]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[is_sink $iterm]} {
+        set leaf 1
+        continue
+      }
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    } else {
+      lappend trunks $net
+    }
+  }
+  return [list $leaves $trunks]
+}
+
+lassign [clock_nets] leaf_nets trunk_nets
+
+# Trunk nets take double spacing on M6 and M7. Their width stays the
+# kit's only one below 160 nm: M6.W.3 and M7.W.3 forbid even multiples
+# of the minimum width, and a wider wire breaks V5.M6.AUX.2 and
+# V6.M7.AUX.2 at every via, which must match the wire's width.
+create_ndr -name $clock_ndr -spacing $clock_ndr_spacing
+set ndr [$block findNonDefaultRule $clock_ndr]
+foreach net $trunk_nets {
+  $net setNonDefaultRule $ndr
+}
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set start [clock seconds]
+pin_access
+if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
+  write_db $build_dir/5_1_grt_failed.odb
+  error $message
+}
+
+set route_seconds [expr {[clock seconds] - $start}]
+
+# ------------------------------------------------------------------
+# Timing on the routes
+# ------------------------------------------------------------------
+
+proc slack_summary {file label} {
+  set report [open $file a]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%-14s %-5s setup WNS %8.1f TNS %11.1f   hold WNS %8.1f TNS %10.1f ps" \
+                    $label $corner \
+                    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+                    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+                    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+                    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  close $report
+}
+
+estimate_parasitics -global_routing
+read_sdc $sdc_file
+
+set slack_file $reports/grt_slack.txt
+file delete $slack_file
+slack_summary $slack_file "global route"
+
+# Hold is repaired once more on the routed estimate, shift paths too
+# once the chains are stitched, and the nets that this moves are routed
+# again.
+set looped 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] &&
+      [[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
+    incr looped
+  }
+}
+
+set start [clock seconds]
+global_route -start_incremental
+if {!$looped} {
+  unset_case_analysis [get_ports scan_en]
+}
+repair_timing -hold -hold_margin $hold_margin
+if {!$looped} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+global_connect
+estimate_parasitics -global_routing
+slack_summary $slack_file "hold repair"
+set hold_seconds [expr {[clock seconds] - $start}]
+
+# ------------------------------------------------------------------
+# Leaf clock nets
+# ------------------------------------------------------------------
+
+# The router gives leaf nets the signal layers, up to M7, and no command
+# narrows the range of single nets. The few leaf nets with guides above
+# M5 have them moved two layers down, M6 to M4 and M7 to M5, which keeps
+# each guide's direction and its vias to the layers beside it.
+proc high_leaves {nets} {
+  global leaf_top_level
+  set found {}
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > $leaf_top_level} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc lowered {layer} {
+  global tech leaf_top_level
+  if {$layer eq "NULL" || [$layer getRoutingLevel] <= $leaf_top_level} {
+    return $layer
+  }
+  return [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 2}]]
+}
+
+set leaf_top_level [[$tech findLayer [lindex [split $clock_leaf_layers -] 1]] getRoutingLevel]
+set lowered_nets [high_leaves $leaf_nets]
+foreach net $lowered_nets {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [lowered [$guide getLayer]] [lowered [$guide getViaLayer]] \
+                         [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+}
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+# The kit's technology LEF carries no antenna rules, so the check is
+# expected to find nothing. A violation stops the stage.
+set antenna_violations [check_antennas -report_file $reports/grt_antennas.rpt]
+if {$antenna_violations} {
+  error "$antenna_violations antenna violations after global route"
+}
+
+set still_high [high_leaves $leaf_nets]
+
+# ------------------------------------------------------------------
+# Record
+# ------------------------------------------------------------------
+
+set report [open $reports/grt.txt w]
+puts $report [format "%-36s %8d" "leaf clock nets" [llength $leaf_nets]]
+puts $report [format "%-36s %8d" "trunk clock nets, $clock_ndr" [llength $trunk_nets]]
+puts $report [format "%-36s %8d" "leaf nets with guides lowered" [llength $lowered_nets]]
+puts $report [format "%-36s %8d" "leaf nets still above M5" [llength $still_high]]
+puts $report [format "%-36s %8d s" "global route run time" $route_seconds]
+puts $report [format "%-36s %8d s" "hold repair run time" $hold_seconds]
+close $report
+
+if {[llength $still_high]} {
+  write_db $build_dir/5_1_grt_failed.odb
+  error "[llength $still_high] leaf clock nets have guides above $clock_leaf_layers"
+}
+
+write_db $build_dir/5_1_grt.odb
