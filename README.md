@@ -20,9 +20,11 @@ The picture shows the placed netlist of run R05 (`runs/r05_booth_slvt.rst`): the
 The block is **not signed off**. The full RTL, the testbench and the flow
 through detailed placement with stitched scan chains exist. The
 synthesized netlist is about five times the planned size, and placed
-setup at SS in `func_aged` misses by 115 ps. Clock trees, routing, the
-hand-off views and the full sign-off run have not been reached in the
-committed flow. Every open item is listed in `signoff/pending`.
+setup at SS in `func_aged` misses by 115 ps. The clock tree and routing
+stages are written and have been tried through global route on an older
+database (run R06). Detailed routing, the hand-off views and the full
+sign-off run have not been reached. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -43,7 +45,7 @@ estimated wire parasitics.
 | SLVT share of instances | at most 32% | 14.4% placed | e2998a7, R05 |
 | Utilization of the L | 54% | 53.6% placed | e2998a7, R05 |
 | Scan chains | 12, balanced within one flop | 12 of 2,008 or 2,009 flops, one lockup latch | e2998a7, R05 |
-| Clock skew / clock slew | 80 ps / 50 ps | not reached | |
+| Clock skew / clock slew | 80 ps / 50 ps | 62.7 ps / 47.4 ps at SS, the flow's own estimate before routing, on an older database | a78b283 scripts, R06 (trial) |
 | Static IR drop per rail | 2.5% | not reached | |
 | Signals on M1 to M7, power on M8 and M9 | | set in the flow, not routed | |
 | DRC, LVS, antennas | clean | not reached | |
@@ -68,6 +70,8 @@ kit that the flow installs.
 | `make test` | the test command: model tests, lock, design, bench and mutants, coverage, the four-state reset check, and the flow through scan stitching with its checks |
 | `make synth` | ORFS synthesis into `build/flow/rtl/` |
 | `make place` | the project's stages through detailed placement |
+| `make global-route`, `make final`, `make gds`, `make views` | clock trees, routing, final reports, GDS and views (tried through global route) |
+| `make signoff` | the sign-off run and the project's own checks on the final layout (not yet run) |
 | `make scan-shift` | random bits through every chain of the stitched netlist (Icarus) |
 | `python3 scripts/coverage.py` | RTL line and branch coverage over every bench run |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` |
