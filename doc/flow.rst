@@ -299,30 +299,28 @@ and no chain ending on a synchronizer's first stage.
 5 Results
 =========
 
-The figures below come from the first full run of the current RTL, with
-``LANES`` = 2. They are placement estimates with ideal clocks, and the SRAM
-timing rests on the typical-only view. Setup is taken at SS in
-``func_aged``, with OCV, aging, uncertainty, scan flops and clock gates in.
+The figures below come from run R05 (runs R05), with ``LANES`` = 2. They
+are placement estimates with ideal clocks, and the SRAM timing rests on the
+typical-only view. Setup is taken at SS in ``func_aged``, with OCV, aging,
+uncertainty, scan flops and clock gates in.
 
-=========================================== ==================
+=========================================== ====================
 Figure                                      Value
-=========================================== ==================
-Instances after detailed placement          218,922
-Cell area after repair                      26,831 um2
-Utilization of the L (cells, taps, macros)  55.8%
-RVT, LVT, SLVT share of instances           75.9%, 12.5%, 11.6%
-Setup WNS, ``clk``                          -1,160 ps
-Setup TNS, all groups                       -2,063 ns
-Setup WNS, ``pclk``                         +2,857 ps
-Setup WNS, crossings and resets             +638 ps
-Slew misses left (max 100 ps)               539
-=========================================== ==================
+=========================================== ====================
+Synthesized instances                       245,005
+Instances after detailed placement          272,782
+Utilization of the L (cells, taps, macros)  53.6%
+LVT, RVT, SLVT share of instances           79.9%, 5.7%, 14.4%
+Setup WNS, ``clk``                          -115 ps
+Setup TNS, all groups                       -13 ns
+Slew misses left (max 100 ps)               356, worst 108 ps
+Scan chains                                 12, of 2,008 or 2,009 flops
+=========================================== ====================
 
-The worst paths run from ``horizontal_top`` to ``blend_value`` and
-``product_upper`` in both probe lanes. They take about 2,050 ps through some
-60 cells, mostly full and half adders of the bilinear blend, which is more
-than twice the cycle. Timing repair brought the worst slack from -1,967 ps to
--1,167 ps, so the blend needs more pipeline stages in the RTL.
-``make ci-place`` took about 14 minutes on this netlist: synthesis 6, the
-floorplan stages under 1, global placement 3, the constraint checks 2 and
-``signoff run --early`` 3.
+The worst paths end in the footprint unit's ``s17_d`` and ``s12_r2`` and in
+the lanes' normalization and horizontal products. ``make ci-place`` took
+24 minutes in the clean-clone CI run of commit 34968df: synthesis 10, the
+floorplan stages and global placement with its pre-placement repair 9,
+scan stitching under 1, the constraint checks 2, and ``signoff run
+--early`` with ``scripts/check_floorplan.py`` 3. The whole CI run took 30
+minutes.
