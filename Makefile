@@ -101,9 +101,8 @@ place:        $(FLOW_DIR)/3_4_detail_place.odb
 # Clock trees, routing and finishing
 # ------------------------------------------------------------------
 
-# These stages run at three threads, at which their trial runs were
-# made, and repeat exactly at that count.
-ROUTE_CORES    := 3
+# These stages run at eight threads and repeat exactly at that count.
+ROUTE_CORES    := 8
 OPENROAD_ROUTE := BUILD_DIR=$(FLOW_DIR) openroad -no_init -exit -threads $(ROUTE_CORES)
 
 # route_stage NAME, SCRIPT, INPUT, MORE INPUTS

@@ -426,7 +426,11 @@ register file's write path and the active copy in ``cfg_cdc`` each have a
 clock gate, an ``ICGx4`` behind ``clock_gate`` with its test enable on
 ``scan_en``. A smaller gate cannot
 drive even its first net within 50 ps at SS, so a tree buffer is placed
-beside every gate output. The SRAM clock pins hang on the register tree,
+beside every gate output. A gate's enable is checked against the gate's
+own clock, which arrives about 220 ps ahead of the registers' clock at
+SS, so every enable is formed from register outputs through a few gates.
+A lane's gate therefore opens while the dispatcher's queue holds a pixel,
+not on the dispatch decision itself. The SRAM clock pins hang on the register tree,
 and each of them (25 fF) is driven by a separate leaf buffer. The ``pclk``
 tree is small and stays in the west.
 

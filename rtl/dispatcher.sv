@@ -23,6 +23,7 @@ module dispatcher
   output logic                  fill_grant,
   input  logic                  fill_done,
   input  logic                  rob_release,
+  output logic                  queued,
   output logic                  idle
 );
 
@@ -294,6 +295,7 @@ module dispatcher
     end
   end
 
-  assign idle = (count == '0) && (barrier == RUN);
+  assign queued = (count != '0);
+  assign idle   = (count == '0) && (barrier == RUN);
 
 endmodule

@@ -189,6 +189,7 @@ module warp_engine
   logic                     fill_done;
   logic                     rob_release;
   logic                     dispatcher_idle;
+  logic                     dispatcher_queued;
 
   logic [LANES-1:0]         result_valid;
   lane_result_t [LANES-1:0] results;
@@ -316,6 +317,7 @@ module warp_engine
     .fill_grant        (fill_grant),
     .fill_done         (fill_done),
     .rob_release       (rob_release),
+    .queued            (dispatcher_queued),
     .idle              (dispatcher_idle)
   );
 
@@ -327,7 +329,12 @@ module warp_engine
     logic lane_enable;
     logic lane_clk;
 
-    assign lane_enable = !lane_idle[lane] || job_valid[lane] || fill_write.we || result_valid[lane] || clamp[lane] || core_rst;
+    // A job needs the gate open in the cycle it is handed over. The
+    // dispatch decision comes too late for the gate's setup check, which
+    // counts from the early clock at the gate, so the gate opens whenever
+    // the queue holds a pixel. A job is only handed over from a queue
+    // that holds one.
+    assign lane_enable = !lane_idle[lane] || dispatcher_queued || fill_write.we || result_valid[lane] || clamp[lane] || core_rst;
 
     clock_gate u_gate (
       .clk         (clk),
