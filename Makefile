@@ -53,8 +53,10 @@ endef
 synth: $(FLOW_DIR)/synth.v
 
 $(FLOW_DIR)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) flow/config.mk,$(RTL_FILES) $(DONT_USE_CELLS))
+	$(call stamp,$(RTL_FILES) flow/config.mk,$(RTL_FILES) $(DONT_USE_CELLS) flatten)
 
+# The boxed adders come out of ORFS as modules of their own. The netlist
+# is flattened, so that the database holds no module instances.
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/stamps/synth
 	rm -rf $(ORFS_WORK)/{results,logs,reports,objects}/asap7/warp_engine/$(VARIANT)
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -63,7 +65,8 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/stamps/synth
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(NUM_CORES) \
 	  $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_DIR)/logs/1_synth.log 2>&1
 	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/reports/synth_stat.txt
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	yosys -q -l $(FLOW_DIR)/logs/1_flatten.log -p "read_verilog $(ORFS_RESULTS)/1_2_yosys.v; \
+	  hierarchy -top warp_engine; flatten; opt_clean; write_verilog -noattr -noexpr $@"
 
 # ------------------------------------------------------------------
 # Floorplan and placement
@@ -200,7 +203,7 @@ scan-shift: $(FLOW_DIR)/3_2_scan_stitch.odb
 .PHONY: signoff
 signoff: $(FLOW_DIR)/6_final.gds views
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(VARIANT) || failed=1; \
 	python3 scripts/check_clock_tree.py --db $(FLOW_DIR)/6_final.odb --def $(FLOW_DIR)/6_final.def \
 	  --out build/check_clock_tree --threads $(ROUTE_CORES) || failed=1; \
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_final.def \

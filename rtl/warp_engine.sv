@@ -108,6 +108,9 @@ module warp_engine
   logic                   frame_error;
   logic [31:0]            clamp_count;
   logic [31:0]            pixel_count;
+  logic [7:0]             pixel_count_low;
+  logic                   pixel_count_carry;
+  logic [23:0]            pixel_count_high;
 
   apb_regs u_regs (
     .pclk          (pclk),
@@ -525,17 +528,38 @@ module warp_engine
   always_ff @(posedge clk) begin
     if (frame_start) begin
       clamp_count <= 32'd0;
-      pixel_count <= 32'd0;
       frame_error <= 1'b0;
     end
     else if (frame_active) begin
       clamp_count <= clamp_sum[32] ? 32'hffff_ffff : clamp_sum[31:0];
-      pixel_count <= pixel_count + 32'(pixels_written);
       if (read_error || write_error) begin
         frame_error <= 1'b1;
       end
     end
   end
+
+  // The upper 24 bits of the pixel count take the carry of the lower 8 a
+  // cycle later, because the 32-bit add did not close in one cycle. The
+  // count settles one cycle after the frame-active fall, long before the
+  // register file takes it at done.
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      pixel_count_low   <= 8'd0;
+      pixel_count_carry <= 1'b0;
+      pixel_count_high  <= 24'd0;
+    end
+    else begin
+      if (frame_active) begin
+        {pixel_count_carry, pixel_count_low} <= {1'b0, pixel_count_low} + 9'(pixels_written);
+      end
+      else begin
+        pixel_count_carry <= 1'b0;
+      end
+      pixel_count_high <= pixel_count_high + 24'(pixel_count_carry);
+    end
+  end
+
+  assign pixel_count = {pixel_count_high, pixel_count_low};
 
   // ----------------------------------------------------------------
   // Scan

@@ -7,10 +7,14 @@ include = "signoff/warp_engine.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow folder is that of the Makefile's VARIANT (-D flow=NAME)
+[vars]
+flow = "rtl"
+
 [files]
-synth = "build/flow/rtl/synth.v"
-odb   = "build/flow/rtl/6_final.odb"
-gds   = "build/flow/rtl/6_final.gds"
+synth = "build/flow/$flow/synth.v"
+odb   = "build/flow/$flow/6_final.odb"
+gds   = "build/flow/$flow/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
