@@ -53,10 +53,8 @@ endef
 synth: $(FLOW_DIR)/synth.v
 
 $(FLOW_DIR)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) flow/config.mk,$(RTL_FILES) $(DONT_USE_CELLS) flatten)
+	$(call stamp,$(RTL_FILES) flow/config.mk,$(RTL_FILES) $(DONT_USE_CELLS))
 
-# The boxed adders come out of ORFS as modules of their own. The netlist
-# is flattened, so that the database holds no module instances.
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/stamps/synth
 	rm -rf $(ORFS_WORK)/{results,logs,reports,objects}/asap7/warp_engine/$(VARIANT)
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -65,8 +63,7 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/stamps/synth
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(NUM_CORES) \
 	  $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_DIR)/logs/1_synth.log 2>&1
 	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/reports/synth_stat.txt
-	yosys -q -l $(FLOW_DIR)/logs/1_flatten.log -p "read_verilog $(ORFS_RESULTS)/1_2_yosys.v; \
-	  hierarchy -top warp_engine; flatten; opt_clean; write_verilog -noattr -noexpr $@"
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # ------------------------------------------------------------------
 # Floorplan and placement

@@ -48,18 +48,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 580
 export SYNTH_REPEATABLE_BUILD = 1
 
 # The platform's adder map builds every adder as a ripple chain of FAx1
-# cells. It is left out, and adders of ten bits and more are kept out of
-# ABC's mapping of the whole design as boxes, each mapped alone as a
-# Kogge-Stone adder. ABC had flattened their carry trees into chains of
-# OR and MAJ cells, and the 56-bit Jacobian sum went from -185 to +503 ps
-# of slack without wires.
-export ADDER_MAP_FILE          =
-export SYNTH_WRAPPED_OPERATORS = 1
-export SYNTH_WRAPPED_ADDERS    = KOGGE_STONE
+# cells, which ABC cannot restructure. Without it ABC maps the adders for
+# delay: placed WNS went from -1.91 to -1.19 ns for 14% more cells.
+export ADDER_MAP_FILE         =
 
-# Booth encoding is left out, because it gives every product its own
-# final adder and put two boxed adders in series on the bilinear sums.
-# Sums of several terms still become carry-save trees with one final
-# adder. With boxed operators ABC adds no fan-out buffers, which the
-# placement stages build.
-export SYNTH_ARGS              = -noabc -arith_tree
+# Yosys's own quick ABC pass is skipped, so that the mapping ABC starts
+# from the adders' parallel-prefix structure. Multipliers are Booth
+# encoded and sums of several terms become carry-save trees: the netlist
+# then missed by 257 ps without wires, against 271 ps with array
+# multipliers and adder chains.
+export SYNTH_ARGS             = -noabc -booth -arith_tree

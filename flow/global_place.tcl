@@ -13,10 +13,6 @@ source [file dirname [info script]]/load.tcl
 # ABC strings its fan-out buffers in series, up to seven BUFx2 ahead of
 # one lane's weight product (R03). As in the stock flow, buffers on
 # failing paths are removed and their drivers sized up before placement.
-# ABC maps the boxed adders' netlist without fan-out buffers, so nets of
-# up to 2,768 loads reach this stage. They get buffer trees first.
-repair_design -pre_placement
-
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap" \
   -max_passes $max_repair_passes
 
