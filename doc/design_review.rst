@@ -137,7 +137,7 @@ testbench.
        route.
      - medium
      - Every multiply of 16 x 16 or wider has two stages, lanes included,
-       and normalization is spread over L7 to L9.
+       and normalization is spread over L8 to L12.
      - the placement run (placed timing at SS in ``func_aged`` within 5%
        of the period), then sign-off timing
    * - R12

@@ -53,7 +53,7 @@ active copy. Requests with ``point`` set are window points, whose
 results go to the dispatcher's queue. The walker sends a pixel only while it
 holds a credit, and the dispatcher returns one credit for each pixel that
 leaves its queue, so the queue never overflows. The queue holds at least
-the unit's latency plus 8 entries.
+the unit's latency plus 8 entries, 46 for the latency of 38 cycles.
 
 The walker plans tile T+1 while it streams the pixels of tile T. Planning
 sends the tile's window points, places the window, decides the fill, sends

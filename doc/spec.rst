@@ -137,10 +137,10 @@ warp_engine interface, section 2.5. The workload run must give
 --------------
 
 The lane pipeline is given below. A probe that hits the resident window
-reaches its accumulator 8 cycles after leaving the probe register, within
-the fixed limit of 9 cycles, and each channel's accumulator add closes in
-one cycle. The bank pins are registered beside the macros, so the banks
-sample a probe's addresses one cycle after L1.
+reaches its accumulator 9 cycles after leaving the probe register, which is
+the fixed limit, and the lane delivers its result 14 cycles after it. The
+bank pins are registered beside the macros, so the banks sample a probe's
+addresses one cycle after L1.
 
 ====== =============================================================
 Stage  Work
@@ -149,32 +149,48 @@ L0     probe register: first probe, then position plus step
 L1     integer and fraction split, clamp to the window, four bank
        addresses, registered at the macro pins
 L2     bank read (218 ps access) and quad-corner mux, registered
-L3     horizontal products t00 (256 - fu) + t10 fu, per channel
-L4     vertical products by each nibble of the weights, registered,
-       then their sum shifted by 8
-L5     Gaussian weight from the table, as two nibble products
-L6     accumulator add of both nibble products, per channel, one cycle
-L7     normalization factor for N, one partial product per nibble
-L8     two partial sums, the rounding term in the upper one
-L9     final sum and round
-L10    saturate, register and send to the reorder buffer
+L3     each corner byte times each nibble of its horizontal weight
+L4     horizontal sums t00 (256 - fu) + t10 fu, per channel
+L5     vertical products by each nibble of the weights, then their sum
+       from bit 8 up, with the carry out of the low bytes kept apart
+L6     Gaussian weight from the table, as two nibble products, the blend
+       carry included
+L7     accumulator add, per channel and weight nibble, one cycle
+L8     last carries of the accumulators
+L9     sum of both accumulators, one copy of the factor for N per channel
+L10    value times factor plus 2^31, as a carry-save pair
+L11    bits 32 and up, and the carry out of the bits below
+L12    carry, saturate, register and send to the reorder buffer
 ====== =============================================================
 
-The vertical, weight and normalization multiplies are split by the nibbles
-of their narrower operand, and the partial products are summed in the next
-stage, because a whole 16 x 9 product with its fan-out
-did not close in ``func_aged`` after placement (runs R03).
+Each channel keeps one accumulator per nibble of the Gaussian weight. Each
+is a 12-bit lower part and an 11-bit upper part, and the upper part takes
+the lower part's carry in the next cycle. Every add in the accumulation
+loop therefore closes in one cycle and is at most 12 bits wide, and the
+pending carries are added in L8. The vertical, weight and normalization
+multiplies are split by the nibbles of their narrower operand, because a
+whole 16 x 9 product with its fan-out did not close in ``func_aged`` after
+placement (runs R03). The normalization keeps its product in carry-save
+form until L11.
 
 4.2 Footprint unit
 ------------------
 
 The footprint unit accepts one pixel or window point per cycle at a fixed
-latency of 27 cycles. U, V and W are formed exactly from x and y by
+latency of 38 cycles. U, V and W are formed exactly from x and y by
 multiplication, so only the coordinates travel down the pipeline. The
-leading one of W and the mantissa shift take a stage each. The reciprocal of W takes a table seed and two
-Newton-Raphson steps. Every multiply of 16 x 16 bits or wider, in this unit
-and in the lanes, is given two pipeline stages because one stage does not
-close in ``func_aged`` (section 13).
+leading one of W and the mantissa shift take a stage each. The reciprocal
+of W takes a table seed and two Newton-Raphson steps. Every multiply of
+16 x 16 bits or wider, in this unit and in the lanes, is given two pipeline
+stages because one stage does not close in ``func_aged`` (section 13).
+
+Every carry-save result wider than 28 bits is added over two stages, the
+low part and its carry first, because ABC maps a wide adder as a partial
+ripple chain (runs R05). W, each reciprocal step, U and V, the Jacobian
+columns, the axis lengths and the probe step therefore take one extra
+stage each, and the probe-count tests are summed in two stages in the
+same way. The dispatcher's queue holds the unit's latency plus 8 entries,
+rounded up to a multiple of the lane count, which gives 46.
 
 5 Memories
 ==========

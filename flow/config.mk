@@ -47,6 +47,10 @@ export SYNTH_HDL_FRONTEND     = slang
 export ABC_CLOCK_PERIOD_IN_PS = 580
 export SYNTH_REPEATABLE_BUILD = 1
 
+# The dispatcher's pixel queue holds 46 entries of 91 bits, above the
+# stock limit of 4,096 bits for a memory that synthesis maps to flops.
+export SYNTH_MEMORY_MAX_BITS  = 8192
+
 # The platform's adder map builds every adder as a ripple chain of FAx1
 # cells, which ABC cannot restructure. Without it ABC maps the adders for
 # delay: placed WNS went from -1.91 to -1.19 ns for 14% more cells.

@@ -28,7 +28,7 @@ module dispatcher
 );
 
   // Must equal the walker's credit count
-  localparam int QUEUE_DEPTH = 36;
+  localparam int QUEUE_DEPTH = 46;
   localparam int ROWS        = QUEUE_DEPTH / LANES;
   localparam int ROW_W       = $clog2(ROWS);
   localparam int BANK_W      = (LANES > 1) ? $clog2(LANES) : 1;

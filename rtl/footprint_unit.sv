@@ -16,10 +16,11 @@ module footprint_unit
   output logic                  busy
 );
 
-  localparam int LATENCY = 27;
+  localparam int LATENCY = 38;
 
   typedef logic [63:0] row_t;
   typedef row_t        rows_t [24];
+  typedef logic [2:0][38:0] terms_t;
 
   // ----------------------------------------------------------------
   // Arithmetic helpers
@@ -206,14 +207,27 @@ module footprint_unit
     return shifted[37] ? 16'h8000 : 16'h7FFF;
   endfunction
 
+  // Multiples of minor that make up n^2 * minor, n = index + 1
+  function automatic terms_t square_terms(input logic [38:0] minor, input int index);
+    case (index)
+      0:       return '{minor,      '0,         '0};
+      1:       return '{minor << 2, '0,         '0};
+      2:       return '{minor << 3, minor,      '0};
+      3:       return '{minor << 4, '0,         '0};
+      4:       return '{minor << 4, minor << 3, minor};
+      5:       return '{minor << 5, minor << 2, '0};
+      default: return '{minor << 5, minor << 4, minor};
+    endcase
+  endfunction
+
   // ----------------------------------------------------------------
   // Request pipeline
   // ----------------------------------------------------------------
 
   logic [LATENCY:1] valid_pipe;
-  logic [1:0]       view_pipe [1:15];
-  logic [11:0]      x_pipe    [1:10];
-  logic [11:0]      y_pipe    [1:10];
+  logic [1:0]       view_pipe [1:21];
+  logic [11:0]      x_pipe    [1:14];
+  logic [11:0]      y_pipe    [1:14];
   logic [2:0]       mark_pipe [1:LATENCY-1];
 
   always_ff @(posedge clk) begin
@@ -228,9 +242,9 @@ module footprint_unit
     x_pipe[1]    <= req.x;
     y_pipe[1]    <= req.y;
     mark_pipe[1] <= {req.point, req.mark};
-    for (int stage = 2; stage <= 15; stage++)
+    for (int stage = 2; stage <= 21; stage++)
       view_pipe[stage] <= view_pipe[stage-1];
-    for (int stage = 2; stage <= 10; stage++) begin
+    for (int stage = 2; stage <= 14; stage++) begin
       x_pipe[stage] <= x_pipe[stage-1];
       y_pipe[stage] <= y_pipe[stage-1];
     end
@@ -241,13 +255,23 @@ module footprint_unit
   assign busy = |valid_pipe;
 
   // ----------------------------------------------------------------
-  // W, visibility and mantissa (stages 1 to 4)
+  // W, visibility and mantissa (stages 1 to 5)
   // ----------------------------------------------------------------
 
-  view_desc_t  view_in;
-  logic [44:0] s1_w_sum;
-  logic [44:0] s1_w_carry;
-  logic [44:0] s2_w;
+  // A carry-save pair wider than 28 bits is added over two stages, the
+  // low part and its carry first, because a wider add does not close in
+  // func_aged after placement. The carry enters the high part as bit 0 of
+  // a two-operand add, because synthesis maps a three-operand sum to a
+  // ripple of MAJ cells.
+  view_desc_t   view_in;
+  logic [44:0]  s1_w_sum;
+  logic [44:0]  s1_w_carry;
+  logic [22:0]  s2_w_low;
+  logic         s2_w_carry_in;
+  logic [44:23] s2_w_high_sum;
+  logic [44:23] s2_w_high_carry;
+  logic [44:0]  s3_w;
+  logic         s3_low_above_min;
 
   assign view_in = views[req.view];
 
@@ -260,234 +284,366 @@ module footprint_unit
     s1_w_carry <= cs[108:64];
   end
 
-  always_ff @(posedge clk)
-    s2_w <= s1_w_sum + s1_w_carry;
+  always_ff @(posedge clk) begin
+    logic [23:0] low;
+    low = 24'(s1_w_sum[22:0]) + 24'(s1_w_carry[22:0]);
+    s2_w_low        <= low[22:0];
+    s2_w_carry_in   <= low[23];
+    s2_w_high_sum   <= s1_w_sum[44:23];
+    s2_w_high_carry <= s1_w_carry[44:23];
+  end
+
+  // W > w_min is split at the same bit as the add
+  always_ff @(posedge clk) begin
+    logic [44:23] high;
+    high = 22'(({s2_w_high_sum, 1'b1} + {s2_w_high_carry, s2_w_carry_in}) >> 1);
+    s3_w             <= {high, s2_w_low};
+    s3_low_above_min <= s2_w_low > views[view_pipe[2]].w_min[22:0];
+  end
 
   // leading one and shift code
-  logic        s3_visible;
-  logic [4:0]  s3_shift;
-  logic [40:0] s3_w;
+  logic        s4_visible;
+  logic [4:0]  s4_shift;
+  logic [40:0] s4_w;
 
   always_ff @(posedge clk) begin
-    logic [4:0] shift;
-    logic       above_min;
+    logic [4:0]   shift;
+    logic [44:23] min_high;
+    logic         above_min;
     shift = '0;
     for (int bit_index = 19; bit_index <= 43; bit_index++)
-      if (s2_w[bit_index])
+      if (s3_w[bit_index])
         shift = 5'(bit_index - 18);
-    above_min = $signed(s2_w) > 45'($signed(views[view_pipe[2]].w_min));
-    s3_visible <= above_min & ~s2_w[44] & (|s2_w[43:18]);
-    s3_shift   <= shift;
-    s3_w       <= s2_w[43:3];
+    min_high  = 22'($signed(views[view_pipe[3]].w_min[31:23]));
+    above_min = ($signed(s3_w[44:23]) > $signed(min_high)) ||
+                (s3_w[44:23] == min_high && s3_low_above_min);
+    s4_visible <= above_min & ~s3_w[44] & (|s3_w[43:18]);
+    s4_shift   <= shift;
+    s4_w       <= s3_w[43:3];
   end
 
   // mantissa, W >> (p - 15)
-  logic [15:0] s4_m;
+  logic [15:0] s5_m;
 
   always_ff @(posedge clk)
-    s4_m <= 16'(s3_w >> s3_shift);
+    s5_m <= 16'(s4_w >> s4_shift);
 
   // ----------------------------------------------------------------
-  // Reciprocal (stages 5 to 12)
+  // Reciprocal (stages 6 to 17)
   // ----------------------------------------------------------------
 
   // negated products -P
-  logic [31:0] s5_p_sum;
-  logic [31:0] s5_p_carry;
-  logic [15:0] s5_r0;
-  logic [15:0] s5_m;
-  logic [15:0] s6_e;
+  logic [31:0] s6_p_sum;
+  logic [31:0] s6_p_carry;
   logic [15:0] s6_r0;
   logic [15:0] s6_m;
-  logic [31:0] s7_q_sum;
-  logic [31:0] s7_q_carry;
+  logic        s7_p_carry_in;
+  logic [15:0] s7_p_high_sum;
+  logic [15:0] s7_p_high_carry;
+  logic [15:0] s7_r0;
   logic [15:0] s7_m;
-  logic [15:0] s8_r1;
+  logic [15:0] s8_e;
+  logic [15:0] s8_r0;
   logic [15:0] s8_m;
-  logic [31:0] s9_p_sum;
-  logic [31:0] s9_p_carry;
-  logic [15:0] s9_r1;
-  logic [15:0] s10_e;
-  logic [15:0] s10_r1;
-  logic [31:0] s11_q_sum;
-  logic [31:0] s11_q_carry;
-  logic [15:0] s12_r2;
+  logic [31:0] s9_q_sum;
+  logic [31:0] s9_q_carry;
+  logic [15:0] s9_m;
+  logic        s10_q_carry_in;
+  logic [16:0] s10_q_high_sum;
+  logic [16:0] s10_q_high_carry;
+  logic [15:0] s10_m;
+  logic [15:0] s11_r1;
+  logic [15:0] s11_m;
+  logic [31:0] s12_p_sum;
+  logic [31:0] s12_p_carry;
+  logic [15:0] s12_r1;
+  logic        s13_p_carry_in;
+  logic [15:0] s13_p_high_sum;
+  logic [15:0] s13_p_high_carry;
+  logic [15:0] s13_r1;
+  logic [15:0] s14_e;
+  logic [15:0] s14_r1;
+  logic [31:0] s15_q_sum;
+  logic [31:0] s15_q_carry;
+  logic        s16_q_carry_in;
+  logic [16:0] s16_q_high_sum;
+  logic [16:0] s16_q_high_carry;
+  logic [15:0] s17_r2;
 
   // first step
   always_ff @(posedge clk) begin
     logic [127:0] cs;
     logic [15:0]  r0;
-    r0 = seed(s4_m[14:9]);
-    cs = booth_sum(row_t'(r0), 17, row_t'(s4_m), 9, 1'b1, '0, 0, '0, 0, '0, 1'b0);
-    s5_p_sum   <= cs[31:0];
-    s5_p_carry <= cs[95:64];
-    s5_r0      <= r0;
-    s5_m       <= s4_m;
+    r0 = seed(s5_m[14:9]);
+    cs = booth_sum(row_t'(r0), 17, row_t'(s5_m), 9, 1'b1, '0, 0, '0, 0, '0, 1'b0);
+    s6_p_sum   <= cs[31:0];
+    s6_p_carry <= cs[95:64];
+    s6_r0      <= r0;
+    s6_m       <= s5_m;
   end
 
   // E = (2^32 - P) >> 16, with P nonzero and below 2^32. The product is
-  // formed negated, so that E needs a single add.
+  // formed negated, so that E needs a single add, and only the carry of
+  // the low half is kept.
   always_ff @(posedge clk) begin
-    logic [31:0] error;
-    error = s5_p_sum + s5_p_carry;
-    s6_e  <= error[31:16];
-    s6_r0 <= s5_r0;
-    s6_m  <= s5_m;
+    logic [16:0] low;
+    low = 17'(s6_p_sum[15:0]) + 17'(s6_p_carry[15:0]);
+    s7_p_carry_in   <= low[16];
+    s7_p_high_sum   <= s6_p_sum[31:16];
+    s7_p_high_carry <= s6_p_carry[31:16];
+    s7_r0           <= s6_r0;
+    s7_m            <= s6_m;
+  end
+
+  always_ff @(posedge clk) begin
+    s8_e  <= 16'(({s7_p_high_sum, 1'b1} + {s7_p_high_carry, s7_p_carry_in}) >> 1);
+    s8_r0 <= s7_r0;
+    s8_m  <= s7_m;
   end
 
   always_ff @(posedge clk) begin
     logic [127:0] cs;
-    cs = booth_sum(row_t'(s6_r0), 17, row_t'(s6_e), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    s7_q_sum   <= cs[31:0];
-    s7_q_carry <= cs[95:64];
-    s7_m       <= s6_m;
+    cs = booth_sum(row_t'(s8_r0), 17, row_t'(s8_e), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+    s9_q_sum   <= cs[31:0];
+    s9_q_carry <= cs[95:64];
+    s9_m       <= s8_m;
+  end
+
+  // R1 is bits 30:15 of the product, saturated on bit 31
+  always_ff @(posedge clk) begin
+    logic [15:0] low;
+    low = 16'(s9_q_sum[14:0]) + 16'(s9_q_carry[14:0]);
+    s10_q_carry_in   <= low[15];
+    s10_q_high_sum   <= s9_q_sum[31:15];
+    s10_q_high_carry <= s9_q_carry[31:15];
+    s10_m            <= s9_m;
   end
 
   always_ff @(posedge clk) begin
-    logic [31:0] product;
-    product = s7_q_sum + s7_q_carry;
-    s8_r1 <= product[31] ? 16'hFFFF : product[30:15];
-    s8_m  <= s7_m;
+    logic [16:0] high;
+    high = 17'(({s10_q_high_sum, 1'b1} + {s10_q_high_carry, s10_q_carry_in}) >> 1);
+    s11_r1 <= high[16] ? 16'hFFFF : high[15:0];
+    s11_m  <= s10_m;
   end
 
   // second step
   always_ff @(posedge clk) begin
     logic [127:0] cs;
-    cs = booth_sum(row_t'(s8_r1), 17, row_t'(s8_m), 9, 1'b1, '0, 0, '0, 0, '0, 1'b0);
-    s9_p_sum   <= cs[31:0];
-    s9_p_carry <= cs[95:64];
-    s9_r1      <= s8_r1;
+    cs = booth_sum(row_t'(s11_r1), 17, row_t'(s11_m), 9, 1'b1, '0, 0, '0, 0, '0, 1'b0);
+    s12_p_sum   <= cs[31:0];
+    s12_p_carry <= cs[95:64];
+    s12_r1      <= s11_r1;
   end
 
   always_ff @(posedge clk) begin
-    logic [31:0] error;
-    error = s9_p_sum + s9_p_carry;
-    s10_e  <= error[31:16];
-    s10_r1 <= s9_r1;
+    logic [16:0] low;
+    low = 17'(s12_p_sum[15:0]) + 17'(s12_p_carry[15:0]);
+    s13_p_carry_in   <= low[16];
+    s13_p_high_sum   <= s12_p_sum[31:16];
+    s13_p_high_carry <= s12_p_carry[31:16];
+    s13_r1           <= s12_r1;
+  end
+
+  always_ff @(posedge clk) begin
+    s14_e  <= 16'(({s13_p_high_sum, 1'b1} + {s13_p_high_carry, s13_p_carry_in}) >> 1);
+    s14_r1 <= s13_r1;
   end
 
   always_ff @(posedge clk) begin
     logic [127:0] cs;
-    cs = booth_sum(row_t'(s10_r1), 17, row_t'(s10_e), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    s11_q_sum   <= cs[31:0];
-    s11_q_carry <= cs[95:64];
+    cs = booth_sum(row_t'(s14_r1), 17, row_t'(s14_e), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+    s15_q_sum   <= cs[31:0];
+    s15_q_carry <= cs[95:64];
   end
 
   always_ff @(posedge clk) begin
-    logic [31:0] product;
-    product = s11_q_sum + s11_q_carry;
-    s12_r2 <= product[31] ? 16'hFFFF : product[30:15];
+    logic [15:0] low;
+    low = 16'(s15_q_sum[14:0]) + 16'(s15_q_carry[14:0]);
+    s16_q_carry_in   <= low[15];
+    s16_q_high_sum   <= s15_q_sum[31:15];
+    s16_q_high_carry <= s15_q_carry[31:15];
+  end
+
+  always_ff @(posedge clk) begin
+    logic [16:0] high;
+    high = 17'(({s16_q_high_sum, 1'b1} + {s16_q_high_carry, s16_q_carry_in}) >> 1);
+    s17_r2 <= high[16] ? 16'hFFFF : high[15:0];
   end
 
   // ----------------------------------------------------------------
-  // Position (stages 11 to 15)
+  // Position (stages 15 to 21)
   // ----------------------------------------------------------------
 
   // U and V are formed late to keep only x and y in the pipeline
-  view_desc_t  view_uv;
-  logic [44:0] s11_u_sum;
-  logic [44:0] s11_u_carry;
-  logic [44:0] s11_v_sum;
-  logic [44:0] s11_v_carry;
-  logic [44:0] s12_u;
-  logic [44:0] s12_v;
+  view_desc_t   view_uv;
+  logic [44:0]  s15_u_sum;
+  logic [44:0]  s15_u_carry;
+  logic [44:0]  s15_v_sum;
+  logic [44:0]  s15_v_carry;
+  logic [22:0]  s16_u_low;
+  logic [22:0]  s16_v_low;
+  logic         s16_u_carry_in;
+  logic         s16_v_carry_in;
+  logic [44:23] s16_u_high_sum;
+  logic [44:23] s16_u_high_carry;
+  logic [44:23] s16_v_high_sum;
+  logic [44:23] s16_v_high_carry;
+  logic [44:0]  s17_u;
+  logic [44:0]  s17_v;
 
-  assign view_uv = views[view_pipe[10]];
+  assign view_uv = views[view_pipe[14]];
 
   always_ff @(posedge clk) begin
     logic [127:0] cs_u;
     logic [127:0] cs_v;
-    cs_u = booth_sum(row_t'(view_uv.h00), 32, row_t'(x_pipe[10]), 7, 1'b0,
-                     row_t'(view_uv.h01), 32, row_t'(y_pipe[10]), 7,
+    cs_u = booth_sum(row_t'(view_uv.h00), 32, row_t'(x_pipe[14]), 7, 1'b0,
+                     row_t'(view_uv.h01), 32, row_t'(y_pipe[14]), 7,
                      row_t'(view_uv.h02), 1'b1);
-    cs_v = booth_sum(row_t'(view_uv.h10), 32, row_t'(x_pipe[10]), 7, 1'b0,
-                     row_t'(view_uv.h11), 32, row_t'(y_pipe[10]), 7,
+    cs_v = booth_sum(row_t'(view_uv.h10), 32, row_t'(x_pipe[14]), 7, 1'b0,
+                     row_t'(view_uv.h11), 32, row_t'(y_pipe[14]), 7,
                      row_t'(view_uv.h12), 1'b1);
-    s11_u_sum   <= cs_u[44:0];
-    s11_u_carry <= cs_u[108:64];
-    s11_v_sum   <= cs_v[44:0];
-    s11_v_carry <= cs_v[108:64];
+    s15_u_sum   <= cs_u[44:0];
+    s15_u_carry <= cs_u[108:64];
+    s15_v_sum   <= cs_v[44:0];
+    s15_v_carry <= cs_v[108:64];
   end
 
   always_ff @(posedge clk) begin
-    s12_u <= s11_u_sum + s11_u_carry;
-    s12_v <= s11_v_sum + s11_v_carry;
+    logic [23:0] low_u;
+    logic [23:0] low_v;
+    low_u = 24'(s15_u_sum[22:0]) + 24'(s15_u_carry[22:0]);
+    low_v = 24'(s15_v_sum[22:0]) + 24'(s15_v_carry[22:0]);
+    s16_u_low        <= low_u[22:0];
+    s16_v_low        <= low_v[22:0];
+    s16_u_carry_in   <= low_u[23];
+    s16_v_carry_in   <= low_v[23];
+    s16_u_high_sum   <= s15_u_sum[44:23];
+    s16_u_high_carry <= s15_u_carry[44:23];
+    s16_v_high_sum   <= s15_v_sum[44:23];
+    s16_v_high_carry <= s15_v_carry[44:23];
   end
 
-  logic [60:0] s13_u_sum;
-  logic [60:0] s13_u_carry;
-  logic [60:0] s13_v_sum;
-  logic [60:0] s13_v_carry;
-  logic [15:0] s13_r2;
-  logic [60:0] s14_u;
-  logic [60:0] s14_v;
-  logic [15:0] s14_r2;
-  logic [23:0] u_pipe [15:LATENCY-1];
-  logic [23:0] v_pipe [15:LATENCY-1];
-  logic [15:0] s15_r2;
+  always_ff @(posedge clk) begin
+    logic [44:23] high_u;
+    logic [44:23] high_v;
+    high_u = 22'(({s16_u_high_sum, 1'b1} + {s16_u_high_carry, s16_u_carry_in}) >> 1);
+    high_v = 22'(({s16_v_high_sum, 1'b1} + {s16_v_high_carry, s16_v_carry_in}) >> 1);
+    s17_u <= {high_u, s16_u_low};
+    s17_v <= {high_v, s16_v_low};
+  end
+
+  logic [60:0]  s18_u_sum;
+  logic [60:0]  s18_u_carry;
+  logic [60:0]  s18_v_sum;
+  logic [60:0]  s18_v_carry;
+  logic [15:0]  s18_r2;
+  logic [29:0]  s19_u_low;
+  logic [29:0]  s19_v_low;
+  logic         s19_u_carry_in;
+  logic         s19_v_carry_in;
+  logic [60:30] s19_u_high_sum;
+  logic [60:30] s19_u_high_carry;
+  logic [60:30] s19_v_high_sum;
+  logic [60:30] s19_v_high_carry;
+  logic [15:0]  s19_r2;
+  logic [60:0]  s20_u;
+  logic [60:0]  s20_v;
+  logic [15:0]  s20_r2;
+  logic [23:0]  u_pipe [21:LATENCY-1];
+  logic [23:0]  v_pipe [21:LATENCY-1];
+  logic [15:0]  s21_r2;
 
   always_ff @(posedge clk) begin
     logic [127:0] cs_u;
     logic [127:0] cs_v;
-    cs_u = booth_sum(row_t'($signed(s12_u)), 45, row_t'(s12_r2), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    cs_v = booth_sum(row_t'($signed(s12_v)), 45, row_t'(s12_r2), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    s13_u_sum   <= cs_u[60:0];
-    s13_u_carry <= cs_u[124:64];
-    s13_v_sum   <= cs_v[60:0];
-    s13_v_carry <= cs_v[124:64];
-    s13_r2      <= s12_r2;
+    cs_u = booth_sum(row_t'($signed(s17_u)), 45, row_t'(s17_r2), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+    cs_v = booth_sum(row_t'($signed(s17_v)), 45, row_t'(s17_r2), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+    s18_u_sum   <= cs_u[60:0];
+    s18_u_carry <= cs_u[124:64];
+    s18_v_sum   <= cs_v[60:0];
+    s18_v_carry <= cs_v[124:64];
+    s18_r2      <= s17_r2;
   end
 
   always_ff @(posedge clk) begin
-    s14_u  <= s13_u_sum + s13_u_carry;
-    s14_v  <= s13_v_sum + s13_v_carry;
-    s14_r2 <= s13_r2;
+    logic [30:0] low_u;
+    logic [30:0] low_v;
+    low_u = 31'(s18_u_sum[29:0]) + 31'(s18_u_carry[29:0]);
+    low_v = 31'(s18_v_sum[29:0]) + 31'(s18_v_carry[29:0]);
+    s19_u_low        <= low_u[29:0];
+    s19_v_low        <= low_v[29:0];
+    s19_u_carry_in   <= low_u[30];
+    s19_v_carry_in   <= low_v[30];
+    s19_u_high_sum   <= s18_u_sum[60:30];
+    s19_u_high_carry <= s18_u_carry[60:30];
+    s19_v_high_sum   <= s18_v_sum[60:30];
+    s19_v_high_carry <= s18_v_carry[60:30];
+    s19_r2           <= s18_r2;
   end
 
-  // shift code and visibility, carried from stage 3
-  logic [4:0] shift_pipe   [4:19];
-  logic       visible_pipe [4:26];
+  always_ff @(posedge clk) begin
+    logic [60:30] high_u;
+    logic [60:30] high_v;
+    high_u = 31'(({s19_u_high_sum, 1'b1} + {s19_u_high_carry, s19_u_carry_in}) >> 1);
+    high_v = 31'(({s19_v_high_sum, 1'b1} + {s19_v_high_carry, s19_v_carry_in}) >> 1);
+    s20_u  <= {high_u, s19_u_low};
+    s20_v  <= {high_v, s19_v_low};
+    s20_r2 <= s19_r2;
+  end
+
+  // shift code and visibility, carried from stage 4
+  logic [4:0] shift_pipe   [5:27];
+  logic       visible_pipe [5:LATENCY-1];
 
   always_ff @(posedge clk) begin
-    shift_pipe[4]   <= s3_shift;
-    visible_pipe[4] <= s3_visible;
-    for (int stage = 5; stage <= 19; stage++)
+    shift_pipe[5]   <= s4_shift;
+    visible_pipe[5] <= s4_visible;
+    for (int stage = 6; stage <= 27; stage++)
       shift_pipe[stage] <= shift_pipe[stage-1];
-    for (int stage = 5; stage <= 26; stage++)
+    for (int stage = 6; stage <= LATENCY - 1; stage++)
       visible_pipe[stage] <= visible_pipe[stage-1];
   end
 
   always_ff @(posedge clk) begin
-    u_pipe[15] <= shift_sat24(s14_u, shift_pipe[14]);
-    v_pipe[15] <= shift_sat24(s14_v, shift_pipe[14]);
-    for (int stage = 16; stage <= LATENCY - 1; stage++) begin
+    u_pipe[21] <= shift_sat24(s20_u, shift_pipe[20]);
+    v_pipe[21] <= shift_sat24(s20_v, shift_pipe[20]);
+    for (int stage = 22; stage <= LATENCY - 1; stage++) begin
       u_pipe[stage] <= u_pipe[stage-1];
       v_pipe[stage] <= v_pipe[stage-1];
     end
-    s15_r2 <= s14_r2;
+    s21_r2 <= s20_r2;
   end
 
   // ----------------------------------------------------------------
-  // Jacobian (stages 16 to 20)
+  // Jacobian (stages 22 to 28)
   // ----------------------------------------------------------------
 
   // Each column is H - ((q * Hw) >> 22), formed as floor((H * 2^22 +
   // 2^22 - 1 - q * Hw) / 2^22) so that the floor needs a single add.
-  view_desc_t  view_jacobian;
-  logic [55:0] s16_sum   [4];
-  logic [55:0] s16_carry [4];
-  logic [15:0] s16_r2;
-  logic [33:0] s17_d     [4];
-  logic [15:0] s17_r2;
-  logic [49:0] s18_sum   [4];
-  logic [49:0] s18_carry [4];
-  logic [49:0] s19_prod  [4];
-  logic [15:0] jac_a_u;
-  logic [15:0] jac_a_v;
-  logic [15:0] jac_b_u;
-  logic [15:0] jac_b_v;
+  view_desc_t   view_jacobian;
+  logic [55:0]  s22_sum             [4];
+  logic [55:0]  s22_carry           [4];
+  logic [15:0]  s22_r2;
+  logic [27:0]  s23_d_low           [4];
+  logic         s23_d_carry_in      [4];
+  logic [55:28] s23_d_high_sum      [4];
+  logic [55:28] s23_d_high_carry    [4];
+  logic [15:0]  s23_r2;
+  logic [33:0]  s24_d               [4];
+  logic [15:0]  s24_r2;
+  logic [49:0]  s25_sum             [4];
+  logic [49:0]  s25_carry           [4];
+  logic [24:0]  s26_prod_low        [4];
+  logic         s26_prod_carry_in   [4];
+  logic [49:25] s26_prod_high_sum   [4];
+  logic [49:25] s26_prod_high_carry [4];
+  logic [49:0]  s27_prod            [4];
+  logic [15:0]  jac_a_u;
+  logic [15:0]  jac_a_v;
+  logic [15:0]  jac_b_u;
+  logic [15:0]  jac_b_v;
 
-  assign view_jacobian = views[view_pipe[15]];
+  assign view_jacobian = views[view_pipe[21]];
 
   always_ff @(posedge clk) begin
     logic [31:0]  column [4];
@@ -496,69 +652,111 @@ module footprint_unit
     logic [127:0] cs;
     column = '{view_jacobian.h00, view_jacobian.h10, view_jacobian.h01, view_jacobian.h11};
     slope  = '{view_jacobian.h20, view_jacobian.h20, view_jacobian.h21, view_jacobian.h21};
-    coord  = '{u_pipe[15], v_pipe[15], u_pipe[15], v_pipe[15]};
+    coord  = '{u_pipe[21], v_pipe[21], u_pipe[21], v_pipe[21]};
     for (int index = 0; index < 4; index++) begin
       cs = booth_sum(row_t'($signed(slope[index])), 32, row_t'($signed(coord[index])), 12, 1'b1,
                      '0, 0, '0, 0,
                      (row_t'($signed(column[index])) << 22) | 64'h3FFFFF, 1'b1);
-      s16_sum[index]   <= cs[55:0];
-      s16_carry[index] <= cs[119:64];
+      s22_sum[index]   <= cs[55:0];
+      s22_carry[index] <= cs[119:64];
     end
-    s16_r2 <= s15_r2;
+    s22_r2 <= s21_r2;
   end
 
   always_ff @(posedge clk) begin
-    logic [55:0] total;
+    logic [28:0] low;
     for (int index = 0; index < 4; index++) begin
-      total = s16_sum[index] + s16_carry[index];
-      s17_d[index] <= total[55:22];
+      low = 29'(s22_sum[index][27:0]) + 29'(s22_carry[index][27:0]);
+      s23_d_low[index]        <= low[27:0];
+      s23_d_carry_in[index]   <= low[28];
+      s23_d_high_sum[index]   <= s22_sum[index][55:28];
+      s23_d_high_carry[index] <= s22_carry[index][55:28];
     end
-    s17_r2 <= s16_r2;
+    s23_r2 <= s22_r2;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [55:28] high;
+    for (int index = 0; index < 4; index++) begin
+      high = 28'(({s23_d_high_sum[index], 1'b1} + {s23_d_high_carry[index], s23_d_carry_in[index]}) >> 1);
+      s24_d[index] <= {high, s23_d_low[index][27:22]};
+    end
+    s24_r2 <= s23_r2;
   end
 
   always_ff @(posedge clk) begin
     logic [127:0] cs;
     for (int index = 0; index < 4; index++) begin
-      cs = booth_sum(row_t'($signed(s17_d[index])), 34, row_t'(s17_r2), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-      s18_sum[index]   <= cs[49:0];
-      s18_carry[index] <= cs[113:64];
+      cs = booth_sum(row_t'($signed(s24_d[index])), 34, row_t'(s24_r2), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+      s25_sum[index]   <= cs[49:0];
+      s25_carry[index] <= cs[113:64];
     end
   end
 
-  always_ff @(posedge clk)
-    for (int index = 0; index < 4; index++)
-      s19_prod[index] <= s18_sum[index] + s18_carry[index];
+  always_ff @(posedge clk) begin
+    logic [25:0] low;
+    for (int index = 0; index < 4; index++) begin
+      low = 26'(s25_sum[index][24:0]) + 26'(s25_carry[index][24:0]);
+      s26_prod_low[index]        <= low[24:0];
+      s26_prod_carry_in[index]   <= low[25];
+      s26_prod_high_sum[index]   <= s25_sum[index][49:25];
+      s26_prod_high_carry[index] <= s25_carry[index][49:25];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    jac_a_u <= shift_sat16(s19_prod[0], shift_pipe[19]);
-    jac_a_v <= shift_sat16(s19_prod[1], shift_pipe[19]);
-    jac_b_u <= shift_sat16(s19_prod[2], shift_pipe[19]);
-    jac_b_v <= shift_sat16(s19_prod[3], shift_pipe[19]);
+    logic [49:25] high;
+    for (int index = 0; index < 4; index++) begin
+      high = 25'(({s26_prod_high_sum[index], 1'b1} + {s26_prod_high_carry[index], s26_prod_carry_in[index]}) >> 1);
+      s27_prod[index] <= {high, s26_prod_low[index]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    jac_a_u <= shift_sat16(s27_prod[0], shift_pipe[27]);
+    jac_a_v <= shift_sat16(s27_prod[1], shift_pipe[27]);
+    jac_b_u <= shift_sat16(s27_prod[2], shift_pipe[27]);
+    jac_b_v <= shift_sat16(s27_prod[3], shift_pipe[27]);
   end
 
   // ----------------------------------------------------------------
-  // Probe count (stages 21 to 24)
+  // Probe count (stages 29 to 34)
   // ----------------------------------------------------------------
 
-  logic [31:0] s21_a_sum;
-  logic [31:0] s21_a_carry;
-  logic [31:0] s21_b_sum;
-  logic [31:0] s21_b_carry;
-  logic [15:0] s21_a_u;
-  logic [15:0] s21_a_v;
-  logic [15:0] s21_b_u;
-  logic [15:0] s21_b_v;
-  logic [31:0] s22_length_a;
-  logic [31:0] s22_length_b;
-  logic [15:0] s22_a_u;
-  logic [15:0] s22_a_v;
-  logic [15:0] s22_b_u;
-  logic [15:0] s22_b_v;
-  logic [31:0] s23_major_length;
-  logic [31:0] s23_minor_length;
-  logic [15:0] major_pipe_u [23:24];
-  logic [15:0] major_pipe_v [23:24];
-  logic [3:0]  n_pipe [24:LATENCY-1];
+  logic [31:0]  s29_a_sum;
+  logic [31:0]  s29_a_carry;
+  logic [31:0]  s29_b_sum;
+  logic [31:0]  s29_b_carry;
+  logic [15:0]  s29_a_u;
+  logic [15:0]  s29_a_v;
+  logic [15:0]  s29_b_u;
+  logic [15:0]  s29_b_v;
+  logic [15:0]  s30_length_a_low;
+  logic [15:0]  s30_length_b_low;
+  logic         s30_length_a_carry_in;
+  logic         s30_length_b_carry_in;
+  logic [31:16] s30_length_a_high_sum;
+  logic [31:16] s30_length_a_high_carry;
+  logic [31:16] s30_length_b_high_sum;
+  logic [31:16] s30_length_b_high_carry;
+  logic [15:0]  s30_a_u;
+  logic [15:0]  s30_a_v;
+  logic [15:0]  s30_b_u;
+  logic [15:0]  s30_b_v;
+  logic [31:0]  s31_length_a;
+  logic [31:0]  s31_length_b;
+  logic [15:0]  s31_a_u;
+  logic [15:0]  s31_a_v;
+  logic [15:0]  s31_b_u;
+  logic [15:0]  s31_b_v;
+  logic [31:0]  s32_major_length;
+  logic [31:0]  s32_minor_length;
+  logic [31:0]  s33_major_length;
+  logic [31:0]  s33_minor_length;
+  logic [1:0]   s33_test_carry_in [7];
+  logic [15:0]  major_pipe_u [32:34];
+  logic [15:0]  major_pipe_v [32:34];
+  logic [3:0]   n_pipe [34:LATENCY-1];
 
   always_ff @(posedge clk) begin
     logic [127:0] cs_a;
@@ -567,95 +765,154 @@ module footprint_unit
                      row_t'($signed(jac_a_v)), 16, row_t'($signed(jac_a_v)), 8, '0, 1'b0);
     cs_b = booth_sum(row_t'($signed(jac_b_u)), 16, row_t'($signed(jac_b_u)), 8, 1'b0,
                      row_t'($signed(jac_b_v)), 16, row_t'($signed(jac_b_v)), 8, '0, 1'b0);
-    s21_a_sum   <= cs_a[31:0];
-    s21_a_carry <= cs_a[95:64];
-    s21_b_sum   <= cs_b[31:0];
-    s21_b_carry <= cs_b[95:64];
-    s21_a_u     <= jac_a_u;
-    s21_a_v     <= jac_a_v;
-    s21_b_u     <= jac_b_u;
-    s21_b_v     <= jac_b_v;
+    s29_a_sum   <= cs_a[31:0];
+    s29_a_carry <= cs_a[95:64];
+    s29_b_sum   <= cs_b[31:0];
+    s29_b_carry <= cs_b[95:64];
+    s29_a_u     <= jac_a_u;
+    s29_a_v     <= jac_a_v;
+    s29_b_u     <= jac_b_u;
+    s29_b_v     <= jac_b_v;
   end
 
   always_ff @(posedge clk) begin
-    s22_length_a <= s21_a_sum + s21_a_carry;
-    s22_length_b <= s21_b_sum + s21_b_carry;
-    s22_a_u      <= s21_a_u;
-    s22_a_v      <= s21_a_v;
-    s22_b_u      <= s21_b_u;
-    s22_b_v      <= s21_b_v;
+    logic [16:0] low_a;
+    logic [16:0] low_b;
+    low_a = 17'(s29_a_sum[15:0]) + 17'(s29_a_carry[15:0]);
+    low_b = 17'(s29_b_sum[15:0]) + 17'(s29_b_carry[15:0]);
+    s30_length_a_low        <= low_a[15:0];
+    s30_length_b_low        <= low_b[15:0];
+    s30_length_a_carry_in   <= low_a[16];
+    s30_length_b_carry_in   <= low_b[16];
+    s30_length_a_high_sum   <= s29_a_sum[31:16];
+    s30_length_a_high_carry <= s29_a_carry[31:16];
+    s30_length_b_high_sum   <= s29_b_sum[31:16];
+    s30_length_b_high_carry <= s29_b_carry[31:16];
+    s30_a_u                 <= s29_a_u;
+    s30_a_v                 <= s29_a_v;
+    s30_b_u                 <= s29_b_u;
+    s30_b_v                 <= s29_b_v;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [31:16] high_a;
+    logic [31:16] high_b;
+    high_a = 16'(({s30_length_a_high_sum, 1'b1} + {s30_length_a_high_carry, s30_length_a_carry_in}) >> 1);
+    high_b = 16'(({s30_length_b_high_sum, 1'b1} + {s30_length_b_high_carry, s30_length_b_carry_in}) >> 1);
+    s31_length_a <= {high_a, s30_length_a_low};
+    s31_length_b <= {high_b, s30_length_b_low};
+    s31_a_u      <= s30_a_u;
+    s31_a_v      <= s30_a_v;
+    s31_b_u      <= s30_b_u;
+    s31_b_v      <= s30_b_v;
   end
 
   // major axis
   always_ff @(posedge clk) begin
-    if (s22_length_a >= s22_length_b) begin
-      s23_major_length <= s22_length_a;
-      s23_minor_length <= s22_length_b;
-      major_pipe_u[23] <= s22_a_u;
-      major_pipe_v[23] <= s22_a_v;
+    if (s31_length_a >= s31_length_b) begin
+      s32_major_length <= s31_length_a;
+      s32_minor_length <= s31_length_b;
+      major_pipe_u[32] <= s31_a_u;
+      major_pipe_v[32] <= s31_a_v;
     end else begin
-      s23_major_length <= s22_length_b;
-      s23_minor_length <= s22_length_a;
-      major_pipe_u[23] <= s22_b_u;
-      major_pipe_v[23] <= s22_b_v;
+      s32_major_length <= s31_length_b;
+      s32_minor_length <= s31_length_a;
+      major_pipe_u[32] <= s31_b_u;
+      major_pipe_v[32] <= s31_b_v;
     end
   end
 
-  // smallest n with Lmaj <= n^2 Lmin, else 8, each test one signed sum
+  // Smallest n with Lmaj <= n^2 Lmin, else 8. Each test is the sign of
+  // n^2 Lmin - Lmaj in 39 bits, summed below bit 20 in stage 33 and above
+  // it in stage 34, so the low sum of up to five terms passes a two-bit
+  // carry.
   always_ff @(posedge clk) begin
-    logic signed [38:0] minor;
-    logic signed [38:0] major;
-    logic signed [38:0] margin [7];
-    minor = 39'(s23_minor_length);
-    major = 39'(s23_major_length);
-    margin[0] = minor - major;
-    margin[1] = (minor <<< 2) - major;
-    margin[2] = (minor <<< 3) + minor - major;
-    margin[3] = (minor <<< 4) - major;
-    margin[4] = (minor <<< 4) + (minor <<< 3) + minor - major;
-    margin[5] = (minor <<< 5) + (minor <<< 2) - major;
-    margin[6] = (minor <<< 5) + (minor <<< 4) + minor - major;
-    n_pipe[24] <= 4'd8;
-    for (int index = 6; index >= 0; index--)
-      if (!margin[index][38])
-        n_pipe[24] <= 4'(index + 1);
-    major_pipe_u[24] <= major_pipe_u[23];
-    major_pipe_v[24] <= major_pipe_v[23];
+    logic [38:0] minor;
+    logic [38:0] major;
+    logic [21:0] low;
+    terms_t      terms;
+    minor = 39'(s32_minor_length);
+    major = ~39'(s32_major_length);
+    for (int index = 0; index < 7; index++) begin
+      terms = square_terms(minor, index);
+      low   = 22'(terms[0][19:0]) + 22'(terms[1][19:0]) + 22'(terms[2][19:0]) + 22'(major[19:0]) + 22'd1;
+      s33_test_carry_in[index] <= low[21:20];
+    end
+    s33_major_length <= s32_major_length;
+    s33_minor_length <= s32_minor_length;
+    major_pipe_u[33] <= major_pipe_u[32];
+    major_pipe_v[33] <= major_pipe_v[32];
+  end
+
+  always_ff @(posedge clk) begin
+    logic [38:0]  minor;
+    logic [38:0]  major;
+    logic [38:20] high;
+    terms_t       terms;
+    minor = 39'(s33_minor_length);
+    major = ~39'(s33_major_length);
+    n_pipe[34] <= 4'd8;
+    for (int index = 6; index >= 0; index--) begin
+      terms = square_terms(minor, index);
+      high  = terms[0][38:20] + terms[1][38:20] + terms[2][38:20] + major[38:20] +
+              19'(s33_test_carry_in[index]);
+      if (!high[38])
+        n_pipe[34] <= 4'(index + 1);
+    end
+    major_pipe_u[34] <= major_pipe_u[33];
+    major_pipe_v[34] <= major_pipe_v[33];
   end
 
   // ----------------------------------------------------------------
-  // Step and first probe (stages 25 to 27)
+  // Step and first probe (stages 35 to 38)
   // ----------------------------------------------------------------
 
-  logic [32:0] s25_u_sum;
-  logic [32:0] s25_u_carry;
-  logic [32:0] s25_v_sum;
-  logic [32:0] s25_v_carry;
-  logic [15:0] s26_step_u;
-  logic [15:0] s26_step_v;
+  logic [32:0]  s35_u_sum;
+  logic [32:0]  s35_u_carry;
+  logic [32:0]  s35_v_sum;
+  logic [32:0]  s35_v_carry;
+  logic         s36_u_carry_in;
+  logic         s36_v_carry_in;
+  logic [31:16] s36_u_high_sum;
+  logic [31:16] s36_u_high_carry;
+  logic [31:16] s36_v_high_sum;
+  logic [31:16] s36_v_high_carry;
+  logic [15:0]  s37_step_u;
+  logic [15:0]  s37_step_v;
 
   always_ff @(posedge clk) begin
     logic [127:0] cs_u;
     logic [127:0] cs_v;
     logic [16:0]  factor;
-    factor = step_factor(n_pipe[24]);
-    cs_u = booth_sum(row_t'($signed(major_pipe_u[24])), 16, row_t'(factor), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    cs_v = booth_sum(row_t'($signed(major_pipe_v[24])), 16, row_t'(factor), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
-    s25_u_sum   <= cs_u[32:0];
-    s25_u_carry <= cs_u[96:64];
-    s25_v_sum   <= cs_v[32:0];
-    s25_v_carry <= cs_v[96:64];
-    n_pipe[25]  <= n_pipe[24];
+    factor = step_factor(n_pipe[34]);
+    cs_u = booth_sum(row_t'($signed(major_pipe_u[34])), 16, row_t'(factor), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+    cs_v = booth_sum(row_t'($signed(major_pipe_v[34])), 16, row_t'(factor), 9, 1'b0, '0, 0, '0, 0, '0, 1'b0);
+    s35_u_sum   <= cs_u[32:0];
+    s35_u_carry <= cs_u[96:64];
+    s35_v_sum   <= cs_v[32:0];
+    s35_v_carry <= cs_v[96:64];
+    n_pipe[35]  <= n_pipe[34];
+  end
+
+  // the step is bits 31:16 of the product
+  always_ff @(posedge clk) begin
+    logic [16:0] low_u;
+    logic [16:0] low_v;
+    low_u = 17'(s35_u_sum[15:0]) + 17'(s35_u_carry[15:0]);
+    low_v = 17'(s35_v_sum[15:0]) + 17'(s35_v_carry[15:0]);
+    s36_u_carry_in   <= low_u[16];
+    s36_v_carry_in   <= low_v[16];
+    s36_u_high_sum   <= s35_u_sum[31:16];
+    s36_u_high_carry <= s35_u_carry[31:16];
+    s36_v_high_sum   <= s35_v_sum[31:16];
+    s36_v_high_carry <= s35_v_carry[31:16];
+    n_pipe[36]       <= n_pipe[35];
   end
 
   always_ff @(posedge clk) begin
-    logic [32:0] product_u;
-    logic [32:0] product_v;
-    product_u = s25_u_sum + s25_u_carry;
-    product_v = s25_v_sum + s25_v_carry;
-    s26_step_u <= product_u[31:16];
-    s26_step_v <= product_v[31:16];
-    n_pipe[26] <= n_pipe[25];
+    s37_step_u <= 16'(({s36_u_high_sum, 1'b1} + {s36_u_high_carry, s36_u_carry_in}) >> 1);
+    s37_step_v <= 16'(({s36_v_high_sum, 1'b1} + {s36_v_high_carry, s36_v_carry_in}) >> 1);
+    n_pipe[37] <= n_pipe[36];
   end
 
   // p0 = u - (((N - 1) * step) >> 1), taken as (2u + 1 - (N - 1) * step) >> 1
@@ -665,21 +922,21 @@ module footprint_unit
     logic [26:0] first_v;
     logic [26:0] step_u;
     logic [26:0] step_v;
-    count   = 3'(n_pipe[26] - 4'd1);
-    step_u  = 27'($signed(s26_step_u));
-    step_v  = 27'($signed(s26_step_v));
-    first_u = {26'($signed(u_pipe[26])), 1'b1} - (count[0] ? step_u : '0) - (count[1] ? step_u << 1 : '0) -
+    count   = 3'(n_pipe[37] - 4'd1);
+    step_u  = 27'($signed(s37_step_u));
+    step_v  = 27'($signed(s37_step_v));
+    first_u = {26'($signed(u_pipe[37])), 1'b1} - (count[0] ? step_u : '0) - (count[1] ? step_u << 1 : '0) -
               (count[2] ? step_u << 2 : '0);
-    first_v = {26'($signed(v_pipe[26])), 1'b1} - (count[0] ? step_v : '0) - (count[1] ? step_v << 1 : '0) -
+    first_v = {26'($signed(v_pipe[37])), 1'b1} - (count[0] ? step_v : '0) - (count[1] ? step_v << 1 : '0) -
               (count[2] ? step_v << 2 : '0);
     out.p0_u    <= first_u[26:1];
     out.p0_v    <= first_v[26:1];
-    out.step_u  <= s26_step_u;
-    out.step_v  <= s26_step_v;
-    out.n       <= n_pipe[26];
-    out.visible <= visible_pipe[26];
-    out.point   <= mark_pipe[26][2];
-    out.mark    <= mark_pipe[26][1:0];
+    out.step_u  <= s37_step_u;
+    out.step_v  <= s37_step_v;
+    out.n       <= n_pipe[37];
+    out.visible <= visible_pipe[37];
+    out.point   <= mark_pipe[37][2];
+    out.mark    <= mark_pipe[37][1:0];
   end
 
   assign out_valid = valid_pipe[LATENCY];

@@ -92,6 +92,38 @@ module probe_lane
     return {below0 || below1 || above0 || above1, clamped1, clamped0};
   endfunction
 
+  // One level of 3:2 carry-save adders over the first count terms. Each
+  // whole group of three terms becomes a sum and a carry term, and the
+  // terms left over follow them in order.
+  function automatic logic [17:0][43:0] compress(
+    input logic [17:0][43:0] terms,
+    input int                count
+  );
+    logic [17:0][43:0] compressed;
+    logic [43:0]       first;
+    logic [43:0]       second;
+    logic [43:0]       third;
+    int                groups;
+
+    compressed = '0;
+    groups = count / 3;
+    for (int group = 0; group < 6; group++) begin
+      if (group < groups) begin
+        first  = terms[3*group];
+        second = terms[3*group + 1];
+        third  = terms[3*group + 2];
+        compressed[2*group]     = first ^ second ^ third;
+        compressed[2*group + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+      end
+    end
+    for (int term = 0; term < 18; term++) begin
+      if (term >= 3*groups && term < count) begin
+        compressed[term - groups] = terms[term];
+      end
+    end
+    return compressed;
+  endfunction
+
   // ----------------------------------------------------------------
   // L0 probe register
   // ----------------------------------------------------------------
@@ -383,6 +415,52 @@ module probe_lane
   // L3 horizontal products
   // ----------------------------------------------------------------
 
+  // Each corner's channel byte times each nibble of its weight (256 - fu
+  // for t00 and t01, fu for t10 and t11), summed in L4.
+  logic                  corner_valid;
+  logic                  corner_last;
+  logic [2:0]            corner_index;
+  logic [3:0]            corner_count;
+  logic [TAG_W-1:0]      corner_tag;
+  logic [7:0]            corner_fraction_v;
+  logic [3:0][3:0][12:0] corner_high;
+  logic [3:0][3:0][11:0] corner_low;
+  logic [3:0][8:0]       corner_weight;
+
+  assign corner_weight[0] = texel_weight_u;
+  assign corner_weight[1] = {1'b0, texel_fraction_u};
+  assign corner_weight[2] = texel_weight_u;
+  assign corner_weight[3] = {1'b0, texel_fraction_u};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corner_valid <= 1'b0;
+    end else begin
+      corner_valid <= texel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    corner_last       <= texel_last;
+    corner_index      <= texel_index;
+    corner_count      <= texel_count;
+    corner_tag        <= texel_tag;
+    corner_fraction_v <= texel_fraction_v;
+  end
+
+  for (genvar corner = 0; corner < 4; corner++) begin : g_corner_product
+    for (genvar channel = 0; channel < 4; channel++) begin : g_channel
+      always_ff @(posedge clk) begin
+        corner_high[corner][channel] <= texel[corner][8*channel +: 8] * corner_weight[corner][8:4];
+        corner_low[corner][channel]  <= texel[corner][8*channel +: 8] * corner_weight[corner][3:0];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // L4 horizontal sum
+  // ----------------------------------------------------------------
+
   logic              horizontal_valid;
   logic              horizontal_last;
   logic [2:0]        horizontal_index;
@@ -397,31 +475,31 @@ module probe_lane
     if (rst) begin
       horizontal_valid <= 1'b0;
     end else begin
-      horizontal_valid <= texel_valid;
+      horizontal_valid <= corner_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    horizontal_last       <= texel_last;
-    horizontal_index      <= texel_index;
-    horizontal_count      <= texel_count;
-    horizontal_tag        <= texel_tag;
-    horizontal_weight_v   <= 9'd256 - 9'(texel_fraction_v);
-    horizontal_fraction_v <= texel_fraction_v;
+    horizontal_last       <= corner_last;
+    horizontal_index      <= corner_index;
+    horizontal_count      <= corner_count;
+    horizontal_tag        <= corner_tag;
+    horizontal_weight_v   <= 9'd256 - 9'(corner_fraction_v);
+    horizontal_fraction_v <= corner_fraction_v;
   end
 
-  // left * (256 - fu) + right * fu, one sum of two products
+  // left * (256 - fu) + right * fu, which never exceeds 16 bits
   for (genvar channel = 0; channel < 4; channel++) begin : g_horizontal
     always_ff @(posedge clk) begin
-      horizontal_top[channel]    <= 16'(texel[0][8*channel +: 8] * texel_weight_u) +
-                                    16'(texel[1][8*channel +: 8] * texel_fraction_u);
-      horizontal_bottom[channel] <= 16'(texel[2][8*channel +: 8] * texel_weight_u) +
-                                    16'(texel[3][8*channel +: 8] * texel_fraction_u);
+      horizontal_top[channel]    <= {corner_high[0][channel][11:0], 4'd0} + 16'(corner_low[0][channel])
+                                  + {corner_high[1][channel][11:0], 4'd0} + 16'(corner_low[1][channel]);
+      horizontal_bottom[channel] <= {corner_high[2][channel][11:0], 4'd0} + 16'(corner_low[2][channel])
+                                  + {corner_high[3][channel][11:0], 4'd0} + 16'(corner_low[3][channel]);
     end
   end
 
   // ----------------------------------------------------------------
-  // L4 vertical products
+  // L5 vertical products
   // ----------------------------------------------------------------
 
   // Each weight is split into nibbles, and the four partial products are
@@ -463,7 +541,7 @@ module probe_lane
   end
 
   // ----------------------------------------------------------------
-  // L4 vertical sum
+  // L5 vertical sum
   // ----------------------------------------------------------------
 
   logic              blend_valid;
@@ -473,6 +551,7 @@ module probe_lane
   logic [TAG_W-1:0]  blend_tag;
   logic [7:0]        blend_weight;
   logic [3:0][15:0]  blend_value;
+  logic [3:0][1:0]   blend_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -490,25 +569,31 @@ module probe_lane
     blend_weight <= gauss_weight(vertical_count, vertical_index);
   end
 
-  // (top * (256 - fv) + bottom * fv) >> 8
+  // (top * (256 - fv) + bottom * fv) >> 8 is value + carry. The bits from
+  // 8 up are summed apart from the carry out of the low bytes, which L7
+  // adds after the weight, because the 24-bit sum did not fit one cycle.
   for (genvar channel = 0; channel < 4; channel++) begin : g_blend
-    logic [23:0] total;
+    logic [9:0] low;
 
-    assign total = {vertical_top_high[channel][19:0], 4'd0}
-                 + 24'(vertical_top_low[channel])
-                 + {vertical_bottom_high[channel], 4'd0}
-                 + 24'(vertical_bottom_low[channel]);
+    assign low = 10'({vertical_top_high[channel][3:0], 4'd0})
+               + 10'(vertical_top_low[channel][7:0])
+               + 10'({vertical_bottom_high[channel][3:0], 4'd0})
+               + 10'(vertical_bottom_low[channel][7:0]);
 
     always_ff @(posedge clk) begin
-      blend_value[channel] <= total[23:8];
+      blend_value[channel] <= vertical_top_high[channel][19:4]
+                            + 16'(vertical_top_low[channel][19:8])
+                            + vertical_bottom_high[channel][19:4]
+                            + 16'(vertical_bottom_low[channel][19:8]);
+      blend_carry[channel] <= low[9:8];
     end
   end
 
   // ----------------------------------------------------------------
-  // L5 Gaussian weight
+  // L6 Gaussian weight
   // ----------------------------------------------------------------
 
-  // Nibble products again, added into the accumulator
+  // Nibble products again, each added into its own accumulator
   logic              weighted_valid;
   logic              weighted_first;
   logic              weighted_last;
@@ -516,6 +601,8 @@ module probe_lane
   logic [TAG_W-1:0]  weighted_tag;
   logic [3:0][19:0]  weighted_high;
   logic [3:0][19:0]  weighted_low;
+  logic [3:0][5:0]   weighted_carry_high;
+  logic [3:0][5:0]   weighted_carry_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -534,141 +621,227 @@ module probe_lane
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_weight
     always_ff @(posedge clk) begin
-      weighted_high[channel] <= blend_value[channel] * blend_weight[7:4];
-      weighted_low[channel]  <= blend_value[channel] * blend_weight[3:0];
+      weighted_high[channel]       <= blend_value[channel] * blend_weight[7:4];
+      weighted_low[channel]        <= blend_value[channel] * blend_weight[3:0];
+      weighted_carry_high[channel] <= blend_carry[channel] * blend_weight[7:4];
+      weighted_carry_low[channel]  <= blend_carry[channel] * blend_weight[3:0];
     end
   end
 
   // ----------------------------------------------------------------
-  // L6 accumulate
+  // L7 accumulate
   // ----------------------------------------------------------------
 
-  logic              accumulate_done;
-  logic [16:0]       accumulate_norm;
-  logic [TAG_W-1:0]  accumulate_tag;
-  logic [3:0][26:0]  accumulator;
+  // Each channel keeps one sum per nibble of the Gaussian weight, and each
+  // sum is held as a 12-bit lower part, an 11-bit upper part and the carry
+  // out of the lower part, which the upper part takes in the next cycle
+  // (or L8 after the last probe). No add in the loop is wider than 12 bits.
+  // The lower part also takes the blend carry times the weight nibble.
+  logic                  accumulate_done;
+  logic [3:0]            accumulate_count;
+  logic [16:0]           accumulate_norm;
+  logic [TAG_W-1:0]      accumulate_tag;
+  logic [3:0][1:0][11:0] accumulator_lower;
+  logic [3:0][1:0][10:0] accumulator_upper;
+  logic [3:0][1:0][1:0]  accumulator_carry;
+  logic                  weighted_done;
+
+  assign weighted_done = weighted_valid && weighted_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       accumulate_done <= 1'b0;
     end else begin
-      accumulate_done <= weighted_valid && weighted_last;
+      accumulate_done <= weighted_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (weighted_valid && weighted_last) begin
-      accumulate_norm <= norm_factor(weighted_count);
-      accumulate_tag  <= weighted_tag;
+    if (weighted_done) begin
+      accumulate_count <= weighted_count;
+      accumulate_norm  <= norm_factor(weighted_count);
+      accumulate_tag   <= weighted_tag;
     end
   end
 
+  // Sum 1 takes weighted_high, sum 0 weighted_low
   for (genvar channel = 0; channel < 4; channel++) begin : g_accumulate
-    logic [26:0] base;
-    logic [26:0] weighted;
+    for (genvar nibble = 0; nibble < 2; nibble++) begin : g_nibble
+      logic [19:0] weighted;
+      logic [5:0]  weighted_carry;
+      logic [13:0] lower_first;
+      logic [13:0] lower_total;
+      logic [10:0] upper_total;
 
-    assign base = weighted_first ? 27'd0 : accumulator[channel];
-    assign weighted = {3'd0, weighted_high[channel], 4'd0} + 27'(weighted_low[channel]);
+      assign weighted = nibble ? weighted_high[channel] : weighted_low[channel];
+      assign weighted_carry = nibble ? weighted_carry_high[channel] : weighted_carry_low[channel];
+      assign lower_first = 14'(weighted[11:0]) + 14'(weighted_carry);
+      assign lower_total = 14'(accumulator_lower[channel][nibble]) + 14'(weighted[11:0])
+                         + 14'(weighted_carry);
+      assign upper_total = accumulator_upper[channel][nibble] + 11'(weighted[19:12])
+                         + 11'(accumulator_carry[channel][nibble]);
 
-    always_ff @(posedge clk) begin
-      if (weighted_valid) begin
-        accumulator[channel] <= base + weighted;
+      always_ff @(posedge clk) begin
+        if (weighted_valid && weighted_first) begin
+          accumulator_lower[channel][nibble] <= lower_first[11:0];
+          accumulator_upper[channel][nibble] <= 11'(weighted[19:12]);
+          accumulator_carry[channel][nibble] <= lower_first[13:12];
+        end else if (weighted_valid) begin
+          accumulator_lower[channel][nibble] <= lower_total[11:0];
+          accumulator_upper[channel][nibble] <= upper_total;
+          accumulator_carry[channel][nibble] <= lower_total[13:12];
+        end
       end
     end
   end
 
   // ----------------------------------------------------------------
-  // L7 to L9 normalize
+  // L8 to L12 normalize
   // ----------------------------------------------------------------
 
-  // The 27 x 17 product is formed from five partial products, one for
-  // each nibble of the factor, summed over the next two cycles.
-  logic              product_valid;
-  logic [TAG_W-1:0]  product_tag;
-  logic [3:0][4:0][30:0] product_part;
+  // Last carry of each sum
+  logic                  settled_valid;
+  logic [3:0]            settled_count;
+  logic [16:0]           settled_norm;
+  logic [TAG_W-1:0]      settled_tag;
+  logic [3:0][1:0][22:0] settled_sum;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settled_valid <= 1'b0;
+    end else begin
+      settled_valid <= accumulate_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    settled_count <= accumulate_count;
+    settled_norm  <= accumulate_norm;
+    settled_tag   <= accumulate_tag;
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_settle
+    for (genvar nibble = 0; nibble < 2; nibble++) begin : g_nibble
+      always_ff @(posedge clk) begin
+        settled_sum[channel][nibble] <= {accumulator_upper[channel][nibble]
+                                         + 11'(accumulator_carry[channel][nibble]),
+                                         accumulator_lower[channel][nibble]};
+      end
+    end
+  end
+
+  // Sum of the two nibble sums, and one copy of the factor per channel to
+  // keep the fan-out of each copy to one channel's rows in L10. Synthesis
+  // merges equal registers, so the copies come from two equal sources,
+  // each with and without an enable.
+  logic                  normalize_valid;
+  logic [TAG_W-1:0]      normalize_tag;
+  logic [3:0][26:0]      normalize_value;
+  logic [3:0][16:0]      normalize_factor;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      normalize_valid <= 1'b0;
+    end else begin
+      normalize_valid <= settled_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    normalize_tag       <= settled_tag;
+    normalize_factor[0] <= settled_norm;
+    normalize_factor[1] <= norm_factor(settled_count);
+    if (settled_valid) begin
+      normalize_factor[2] <= settled_norm;
+      normalize_factor[3] <= norm_factor(settled_count);
+    end
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_normalize
+    always_ff @(posedge clk) begin
+      normalize_value[channel] <= {settled_sum[channel][1], 4'd0} + 27'(settled_sum[channel][0]);
+    end
+  end
+
+  // value * factor + 2^31 as a carry-save pair: one term per factor bit
+  // and the rounding term, compressed three terms to two per level.
+  logic                  product_valid;
+  logic [TAG_W-1:0]      product_tag;
+  logic [3:0][43:0]      product_sum;
+  logic [3:0][43:0]      product_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= accumulate_done;
+      product_valid <= normalize_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_tag <= accumulate_tag;
+    product_tag <= normalize_tag;
   end
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_product
-    for (genvar part = 0; part < 4; part++) begin : g_part
-      always_ff @(posedge clk) begin
-        product_part[channel][part] <= accumulator[channel] * accumulate_norm[4*part +: 4];
-      end
+    logic [17:0][43:0] terms;
+    logic [17:0][43:0] level1;
+    logic [17:0][43:0] level2;
+    logic [17:0][43:0] level3;
+    logic [17:0][43:0] level4;
+    logic [17:0][43:0] level5;
+    logic [17:0][43:0] level6;
+
+    for (genvar bit_index = 0; bit_index < 17; bit_index++) begin : g_term
+      assign terms[bit_index] = normalize_factor[channel][bit_index]
+                              ? 44'(normalize_value[channel]) << bit_index : 44'd0;
     end
+    assign terms[17] = 44'h0_8000_0000;
+
+    assign level1 = compress(terms, 18);
+    assign level2 = compress(level1, 12);
+    assign level3 = compress(level2, 8);
+    assign level4 = compress(level3, 6);
+    assign level5 = compress(level4, 4);
+    assign level6 = compress(level5, 3);
 
     always_ff @(posedge clk) begin
-      product_part[channel][4] <= accumulate_norm[16] ? 31'(accumulator[channel]) : 31'd0;
+      product_sum[channel]   <= level6[0];
+      product_carry[channel] <= level6[1];
     end
   end
 
-  // Two partial sums, with the rounding 2^31 in the upper one
-  logic              partial_valid;
-  logic [TAG_W-1:0]  partial_tag;
-  logic [3:0][38:0]  partial_lower;
-  logic [3:0][31:0]  partial_upper;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      partial_valid <= 1'b0;
-    end else begin
-      partial_valid <= product_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    partial_tag <= product_tag;
-  end
-
-  for (genvar channel = 0; channel < 4; channel++) begin : g_partial
-    always_ff @(posedge clk) begin
-      partial_lower[channel] <= 39'(product_part[channel][0])
-                              + {4'd0, product_part[channel][1], 4'd0}
-                              + {product_part[channel][2], 8'd0};
-      partial_upper[channel] <= 32'(product_part[channel][3])
-                              + {product_part[channel][4][27:0], 4'd0}
-                              + 32'h0008_0000;
-    end
-  end
-
-  // (accumulator * factor + 2^31) >> 32
+  // The bits from 32 up are added apart from the carry out of the bits
+  // below, which L12 adds.
   logic              scaled_valid;
   logic [TAG_W-1:0]  scaled_tag;
-  logic [3:0][11:0]  scaled_value;
+  logic [3:0][11:0]  scaled_high;
+  logic [3:0]        scaled_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scaled_valid <= 1'b0;
     end else begin
-      scaled_valid <= partial_valid;
+      scaled_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    scaled_tag <= partial_tag;
+    scaled_tag <= product_tag;
   end
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_scale
-    logic [43:0] total;
+    logic [32:0] low;
 
-    assign total = 44'(partial_lower[channel]) + {partial_upper[channel], 12'd0};
+    assign low = 33'(product_sum[channel][31:0]) + 33'(product_carry[channel][31:0]);
 
     always_ff @(posedge clk) begin
-      scaled_value[channel] <= total[43:32];
+      scaled_high[channel]  <= product_sum[channel][43:32] + product_carry[channel][43:32];
+      scaled_carry[channel] <= low[32];
     end
   end
 
   // ----------------------------------------------------------------
-  // L10 saturate and result
+  // L12 carry, saturate and result
   // ----------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -682,7 +855,10 @@ module probe_lane
   logic [3:0][7:0] saturated;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_saturate
-    assign saturated[channel] = (scaled_value[channel] > 12'd255) ? 8'd255 : scaled_value[channel][7:0];
+    logic [11:0] value;
+
+    assign value = scaled_high[channel] + 12'(scaled_carry[channel]);
+    assign saturated[channel] = (value > 12'd255) ? 8'd255 : value[7:0];
   end
 
   always_ff @(posedge clk) begin
@@ -696,9 +872,9 @@ module probe_lane
 
   assign bank_idle = !probe_read && !(issue_valid && !issue_background);
 
-  assign idle = !(probe_valid || issue_valid || access_valid || texel_valid
+  assign idle = !(probe_valid || issue_valid || access_valid || texel_valid || corner_valid
                   || horizontal_valid || vertical_valid || blend_valid || weighted_valid
-                  || accumulate_done || product_valid || partial_valid || scaled_valid
+                  || accumulate_done || settled_valid || normalize_valid || product_valid || scaled_valid
                   || result_valid || (|bank_enable));
 
 endmodule

@@ -33,7 +33,7 @@ module tile_walker
 );
 
   // Must equal the dispatcher's queue depth
-  localparam int QUEUE_DEPTH = 36;
+  localparam int QUEUE_DEPTH = 46;
   localparam int CREDIT_W    = $clog2(QUEUE_DEPTH + 1);
   localparam int SETTLE      = 8;
   localparam int POINTS      = 6;

@@ -20,6 +20,7 @@ R03   5c13f74   detailed placement    -789       -1,224     n/r    n/r        n/
 R04   09e2a1a   detailed placement    -386       -1,030     n/r    n/r        n/r   33,393
 R05   e2998a7   detailed placement    -115       -13        n/r    n/r        n/r   35,818
 R06   see rec.  global route, trial   -463       -808       +7.9   0          n/r   n/r
+R08   f8fa9c3   setup repair, stopped -353       n/r        n/r    n/r        n/r   36,388
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
 R02a uses the platform's adder map and R02b and R03 do not. R03 is the
