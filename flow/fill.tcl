@@ -8,7 +8,16 @@ set build_dir $::env(BUILD_DIR)
 
 read_db $build_dir/5_2_route.odb
 
-filler_placement $fill_cells
+# A gap takes the implant of the cells beside it, so the fillers and
+# decaps of the settings are given in all three threshold voltages.
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_R$} $cell _$vt]
+  }
+}
+
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
