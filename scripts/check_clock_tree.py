@@ -204,7 +204,8 @@ def run_session(args, name, script, env_extra):
     with open(path, "w") as handle:
         handle.write(script)
     env = dict(os.environ, CHECK_DB=args.db, CHECK_SPEF=args.spef,
-               CHECK_SLEW_LIMIT=str(args.slew_limit), CHECK_LAYERS="0", **env_extra)
+               CHECK_SLEW_LIMIT=str(args.slew_limit), CHECK_LAYERS="0")
+    env.update(env_extra)
     log = os.path.join(args.out, f"{name}.log")
     start = time.time()
     with open(log, "w") as handle:
