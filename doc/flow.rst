@@ -299,28 +299,34 @@ and no chain ending on a synchronizer's first stage.
 5 Results
 =========
 
-The figures below come from run R05 (runs R05), with ``LANES`` = 2. They
-are placement estimates with ideal clocks, and the SRAM timing rests on the
-typical-only view. Setup is taken at SS in ``func_aged``, with OCV, aging,
-uncertainty, scan flops and clock gates in.
+The figures below come from run R09 (runs R09), the current RTL with
+``LANES`` = 2. They are placement estimates with ideal clocks, and the SRAM
+timing rests on the typical-only view. Setup is taken at SS in
+``func_aged``, with OCV, aging, uncertainty, scan flops and clock gates in.
 
 =========================================== ====================
 Figure                                      Value
 =========================================== ====================
-Synthesized instances                       245,005
-Instances after detailed placement          272,782
+Synthesized instances                       245,001
+Instances after detailed placement          273,887
 Utilization of the L (cells, taps, macros)  53.6%
-LVT, RVT, SLVT share of instances           79.9%, 5.7%, 14.4%
-Setup WNS, ``clk``                          -115 ps
-Setup TNS, all groups                       -13 ns
-Slew misses left (max 100 ps)               356, worst 108 ps
-Scan chains                                 12, of 2,008 or 2,009 flops
+LVT, RVT, SLVT share of instances           87.5%, 6.0%, 6.4%
+Setup WNS, ``clk``                          -31 ps
+Setup TNS, all groups                       -0.24 ns
+Slew misses left (max 100 ps)               383, worst 121 ps
+Scan chains                                 12, of 2,308 or 2,309 flops
 =========================================== ====================
 
-The worst paths end in the footprint unit's ``s17_d`` and ``s12_r2`` and in
-the lanes' normalization and horizontal products. ``make ci-place`` took
-24 minutes in the clean-clone CI run of commit 34968df: synthesis 10, the
-floorplan stages and global placement with its pre-placement repair 9,
-scan stitching under 1, the constraint checks 2, and ``signoff run
---early`` with ``scripts/check_floorplan.py`` 3. The whole CI run took 30
-minutes.
+The stages after placement were run on R05's netlist (runs R07), at eight
+threads. The clock trees took 41 minutes, global route with its hold
+repair 80, detailed routing 104 (at most 33 GB, no violation left), fill,
+extraction and the final reports 20, the GDS 5 and the three views 4.
+Routed and extracted, that netlist lost about 150 ps of setup against its
+placed figure. Its clock slew exceeds 50 ps on trunk wires, and 13,423
+data pins exceed 100 ps, since no slew repair runs after the clock trees.
+
+``make ci-place`` took 24 minutes in the clean-clone CI run of commit
+34968df: synthesis 10, the floorplan stages and global placement with its
+pre-placement repair 9, scan stitching under 1, the constraint checks 2,
+and ``signoff run --early`` with ``scripts/check_floorplan.py`` 3. The
+whole CI run took 30 minutes.

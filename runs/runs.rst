@@ -20,7 +20,9 @@ R03   5c13f74   detailed placement    -789       -1,224     n/r    n/r        n/
 R04   09e2a1a   detailed placement    -386       -1,030     n/r    n/r        n/r   33,393
 R05   e2998a7   detailed placement    -115       -13        n/r    n/r        n/r   35,818
 R06   see rec.  global route, trial   -463       -808       +7.9   0          n/r   n/r
+R07   2a170de   GDS, views, sign-off  -266       -85        -22.2  0          0     35,818
 R08   f8fa9c3   setup repair, stopped -353       n/r        n/r    n/r        n/r   36,388
+R09   8f3ab3b   detailed placement    -31        -0.24      n/r    n/r        n/r   36,345
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
 R02a uses the platform's adder map and R02b and R03 do not. R03 is the
@@ -28,5 +30,9 @@ retimed RTL. R01 to R03 did not repair setup, and R04 and R05 did. R04 and
 R05 place the RTL of commit 096f51d with the flow of the commit given, and
 R05 is the first with stitched scan chains. R06 tried the clock tree and
 global route stages on a database that belongs to no commit, and its hold
-figure is the worst of SS and FF. The areas are those of
-synthesis, macros included.
+figure is the worst of SS and FF. R07 took R05's placement through the
+clock trees, routing, fill, the GDS and the views, with timing from the
+extracted layout. Its DRC figure is the router's count, since sign-off's
+DRC had not finished when the record was written. R08 mapped adders as
+separate boxes and was stopped during repair. R09 is the RTL with wide adds
+split over two stages. The areas are those of synthesis, macros included.

@@ -108,9 +108,11 @@ scheme = "synchroniser"
 from   = ["u_cfg_cdc.start_toggle", "u_cfg_cdc.abort_toggle", "u_cfg_cdc.frame_active"]
 reason = "start and abort toggles into clk, frame-active level into pclk"
 
+# The descriptor flops take the names of the register file's output
+# ports in the netlist
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_regs.view_regs*", "u_regs.canvas_regs*"]
+from     = ["u_regs.views*", "u_regs.canvas*"]
 gated_by = ["u_cfg_cdc.u_capture_gate"]
 reason   = "descriptors are held while the capture is pending and taken on the synchronized start"
 

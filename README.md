@@ -11,49 +11,61 @@ output packer writes the canvas through two 64x256 ping-pong buffers.
 Configuration is over APB4. The block is implemented flat on ASAP7 at
 1.06 GHz (943 ps) in an L-shaped outline.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture shows the placed netlist of run R05 (`runs/r05_booth_slvt.rst`): the L with its empty north-east notch, lane 0's banks on the north edge, lane 1's on the west edge and the two output buffers in the foot.
+The picture shows run R07 (`runs/r07_route_r05.rst`), R05's netlist after
+detailed routing, drawn by `scripts/layout_picture.py` from the final DEF:
+the L with its empty north-east notch, lane 0's banks on the north edge,
+lane 1's on the west edge and the two output buffers in the foot.
 
 ## Status
 
-The block is **not signed off**. The full RTL, the testbench and the flow
-through detailed placement with stitched scan chains exist. The
-synthesized netlist is about five times the planned size, and placed
-setup at SS in `func_aged` misses by 115 ps. The clock tree and routing
-stages are written and have been tried through global route on an older
-database (run R06). Detailed routing, the hand-off views and the full
-sign-off run have not been reached. Every open item is listed in
-`signoff/pending`.
+The block is **not signed off**. The full RTL, the testbench and every
+stage of the flow to GDS and views exist. The current RTL (commit 8f3ab3b)
+places within the timing target, at -31 ps of setup at SS in `func_aged`
+(run R09). Its clock trees and routing have not been run yet. The stages
+after placement were run on R05's older netlist (run R07): detailed
+routing ended with no violation, and the GDS and views were written, but
+that netlist misses setup by 266 ps once routed, 133 clock-tree pins
+exceed the 50 ps clock slew limit, and 13,423 pins exceed the 100 ps data
+slew limit. The sign-off run on R07's layout was partial. The synthesized
+netlist is about five times the planned size. Every open item is listed
+in `signoff/pending`.
 
 ## Targets and measured results
 
 The table gives each target with the figure measured, the commit and the
 run that made it. A figure from a placed database uses ideal clocks and
-estimated wire parasitics.
+estimated wire parasitics. R07's figures come from R05's netlist (RTL of
+commit 096f51d), not from the current RTL.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Resident rate, pixels per 1000 cycles | at least 500 | 548 | 34968df, signoff bench (RTL, clean-clone CI run) |
-| Mean probe count of that run, x100 | 380 to 400 | 390 | 34968df, signoff bench (RTL, clean-clone CI run) |
-| Frame rate, pixels per 1000 cycles (fills included) | reported | 507 | 34968df, signoff bench (RTL, clean-clone CI run) |
-| Bench runs on RTL | all pass | 12 of 12 | 34968df, signoff bench |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 16, survivors listed in `doc/verification.rst` | 34968df, signoff mutants (clean-clone CI run) |
-| RTL coverage, lines / branches | 90% / 90% | 99.3% / 99.9% (`scripts/coverage.py`); signoff coverage passes | 3f2a627 |
-| Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 245,005 | e2998a7, R05 |
-| Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -115 ps, TNS -13 ns | e2998a7, R05 |
-| SLVT share of instances | at most 32% | 14.4% placed | e2998a7, R05 |
-| Utilization of the L | 54% | 53.6% placed | e2998a7, R05 |
-| Scan chains | 12, balanced within one flop | 12 of 2,008 or 2,009 flops, one lockup latch | e2998a7, R05 |
-| Clock skew / clock slew | 80 ps / 50 ps | 62.7 ps / 47.4 ps at SS, the flow's own estimate before routing, on an older database | a78b283 scripts, R06 (trial) |
+| Resident rate, pixels per 1000 cycles | at least 500 | 548 | 8f3ab3b, signoff bench |
+| Mean probe count of that run, x100 | 380 to 400 | 390 | 8f3ab3b, signoff bench |
+| Frame rate, pixels per 1000 cycles (fills included) | reported | 506 | 8f3ab3b, signoff bench |
+| Bench runs on RTL | all pass | 12 of 12 | 8f3ab3b, signoff bench |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 16, survivors listed in `doc/verification.rst` | 8f3ab3b, signoff mutants |
+| RTL coverage, lines / branches | 90% / 90% | 99.4% / 99.9% (`scripts/coverage.py`) | 8f3ab3b |
+| Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 245,001 | 8f3ab3b, R09 |
+| Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -31 ps, TNS -0.24 ns | 8f3ab3b, R09 |
+| Setup WNS at SS, func_aged, routed and extracted | 0 | -266 ps, TNS -85 ns (flow's own timing) | 2a170de, R07 |
+| Hold WNS, routed and extracted | 0 | +3.6 ps SS, -12.7 ps TT, -22.2 ps FF | 2a170de, R07 |
+| SLVT share of instances | at most 32% | 6.4% placed | 8f3ab3b, R09 |
+| Utilization of the L | 54% | 53.6% placed | 8f3ab3b, R09 |
+| Scan chains | 12, balanced within one flop | 12 of 2,308 or 2,309 flops, one lockup latch; scan shift passes | 8f3ab3b, R09 |
+| Clock skew | 80 ps | 66.1 ps `clk`, 59.3 ps `pclk` at SS (`scripts/check_clock_tree.py`) | 2a170de, R07 |
+| Clock slew | 50 ps at every tree pin | 67.0 ps at SS, 133 pins over (`scripts/check_clock_tree.py`) | 2a170de, R07 |
+| Data slew | 100 ps | 13,423 pins over, worst 466 ps (flow's final report) | 2a170de, R07 |
+| Routing | no violation, no overflow | 0 router violations, 0 overflow, 0 antenna violations | 2a170de, R07 |
+| Signals on M1 to M7, power on M8 and M9 | | routed so; 8 leaf clock nets above M5, 45 trunk nets with short M5 pieces | 2a170de, R07 |
+| LVS, equivalence, gate-level bench | pass | pass | e2998a7 flow on R07's layout, signoff |
 | Static IR drop per rail | 2.5% | not reached | |
-| Signals on M1 to M7, power on M8 and M9 | | set in the flow, not routed | |
-| DRC, LVS, antennas | clean | not reached | |
+| DRC | clean | not reached | |
 
-Also measured: the four-state reset check passes (CI), signoff's early
-checks pass on the stitched database (CI), and the scan shift simulation
-passed through all twelve chains of R05's stitched netlist
-(`make scan-shift`, SCAN PASS, 148 s).
+Also measured: the four-state reset check passes (8f3ab3b), signoff's
+early checks and `scripts/check_floorplan.py --chains 12` pass on R09's
+stitched database, and `make check-place` passes on R09's placement.
 
 The timing is flat: the block is one level, so no hierarchy script is
 needed.
@@ -70,8 +82,8 @@ kit that the flow installs.
 | `make test` | the test command: model tests, lock, design, bench and mutants, coverage, the four-state reset check, and the flow through scan stitching with its checks |
 | `make synth` | ORFS synthesis into `build/flow/rtl/` |
 | `make place` | the project's stages through detailed placement |
-| `make global-route`, `make final`, `make gds`, `make views` | clock trees, routing, final reports, GDS and views (tried through global route) |
-| `make signoff` | the sign-off run and the project's own checks on the final layout (not yet run) |
+| `make global-route`, `make final`, `make gds`, `make views` | clock trees, routing, final reports, GDS and views (run on R05's placement, R07) |
+| `make signoff` | the sign-off run and the project's own checks on the final layout (run in parts on R07, never whole) |
 | `make scan-shift` | random bits through every chain of the stitched netlist (Icarus) |
 | `python3 scripts/coverage.py` | RTL line and branch coverage over every bench run |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` |
