@@ -131,6 +131,15 @@ gatesim     passes, likewise
 grid        passes, likewise
 placement   passes, likewise
 antenna     passes, likewise (the kit has no antenna rules)
+macros      passes, likewise
+drc         open, 324 M6.W.2 (M6 wider than 640 nm across) and 51
+            V7.M7.EN.1 markers in 203 of the die's 1,014 windows, all at the
+            stacked vias from the 0.12 um M5 straps up to the 1.6 um M8
+            straps, whose M6 and M7 pads take the M8 strap's width
+rtl         open, 8,731 of 23,519 register next states differ while
+            equivalence passes; 961 RTL registers (``u_footprint.v_pipe``)
+            and 736 unnamed netlist flops have no partner, which points at
+            arrays that synthesis mapped as memories
 size        open, 222,620 cells against 150,000, buffers and ties aside
 structure   open, 20 constant outputs (``axi_rd_araddr[4:0]`` and others)
             and two unread inputs (``apb_paddr[1:0]``) not yet listed

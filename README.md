@@ -59,9 +59,9 @@ commit 096f51d), not from the current RTL.
 | Data slew | 100 ps | 13,423 pins over, worst 466 ps (flow's final report) | 2a170de, R07 |
 | Routing | no violation, no overflow | 0 router violations, 0 overflow, 0 antenna violations | 2a170de, R07 |
 | Signals on M1 to M7, power on M8 and M9 | | routed so; 8 leaf clock nets above M5, 45 trunk nets with short M5 pieces | 2a170de, R07 |
-| LVS, equivalence, gate-level bench | pass | pass | e2998a7 flow on R07's layout, signoff |
+| LVS, equivalence, gate-level bench, grid, macros, placement | pass | pass | R07's layout, signoff (checkout of e2998a7, R05's RTL) |
 | Static IR drop per rail | 2.5% | not reached | |
-| DRC | clean | not reached | |
+| DRC | no class of error beyond a stock block's | 324 M6.W.2 and 51 V7.M7.EN.1 markers at the M5 to M8 power via stacks (203 of 1,014 windows) | R07's layout, signoff drc |
 
 Also measured: the four-state reset check passes (8f3ab3b), signoff's
 early checks and `scripts/check_floorplan.py --chains 12` pass on R09's
