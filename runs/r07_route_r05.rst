@@ -119,8 +119,9 @@ sessions, three corners by three modes, and failed:
 
 ``signoff run`` was started on this layout from a checkout of commit
 e2998a7, the flow and RTL of R05, in two parts: the layout and timing
-checks, and ``drc,lvs``. Its results are in the table below, as far as
-they had finished when this record was written.
+checks, and ``drc,lvs``. Its results are in the table below. The checks
+routing, ir, power, clocks, sdc, constrained, exceptions, levels and goals
+had not finished after 70 minutes, when the run was stopped.
 
 =========== ====================================================================
 Check       Result
@@ -132,6 +133,14 @@ grid        passes, likewise
 placement   passes, likewise
 antenna     passes, likewise (the kit has no antenna rules)
 macros      passes, likewise
+parasitics  passes, likewise
+corners     passes, likewise
+slack       open, setup -266 ps at SS in ``func_aged`` (1,964 endpoints),
+            hold -22 ps at FF (76 endpoints), and hold -87 ps in ``shift``
+            on about 2,000 endpoints, synchronizer inputs and scan paths
+            that the flow's hold repair, done in ``func_aged``, does not see
+electrical  open, 13,422 slew misses at SS, 985 at TT and 489 at FF, and
+            one capacitance miss
 drc         open, 324 M6.W.2 (M6 wider than 640 nm across) and 51
             V7.M7.EN.1 markers in 203 of the die's 1,014 windows, all at the
             stacked vias from the 0.12 um M5 straps up to the 1.6 um M8

@@ -49,8 +49,8 @@ commit 096f51d), not from the current RTL.
 | RTL coverage, lines / branches | 90% / 90% | 99.4% / 99.9% (`scripts/coverage.py`) | 8f3ab3b |
 | Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 245,001 | 8f3ab3b, R09 |
 | Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -31 ps, TNS -0.24 ns | 8f3ab3b, R09 |
-| Setup WNS at SS, func_aged, routed and extracted | 0 | -266 ps, TNS -85 ns (flow's own timing) | 2a170de, R07 |
-| Hold WNS, routed and extracted | 0 | +3.6 ps SS, -12.7 ps TT, -22.2 ps FF | 2a170de, R07 |
+| Setup WNS at SS, func_aged, routed and extracted | 0 | -266 ps, 1,964 endpoints (signoff slack) | R07's layout, signoff |
+| Hold WNS, routed and extracted | 0 | -22 ps at FF in func_aged, -87 ps in shift (signoff slack) | R07's layout, signoff |
 | SLVT share of instances | at most 32% | 6.4% placed | 8f3ab3b, R09 |
 | Utilization of the L | 54% | 53.6% placed | 8f3ab3b, R09 |
 | Scan chains | 12, balanced within one flop | 12 of 2,308 or 2,309 flops, one lockup latch; scan shift passes | 8f3ab3b, R09 |
@@ -59,7 +59,7 @@ commit 096f51d), not from the current RTL.
 | Data slew | 100 ps | 13,423 pins over, worst 466 ps (flow's final report) | 2a170de, R07 |
 | Routing | no violation, no overflow | 0 router violations, 0 overflow, 0 antenna violations | 2a170de, R07 |
 | Signals on M1 to M7, power on M8 and M9 | | routed so; 8 leaf clock nets above M5, 45 trunk nets with short M5 pieces | 2a170de, R07 |
-| LVS, equivalence, gate-level bench, grid, macros, placement | pass | pass | R07's layout, signoff (checkout of e2998a7, R05's RTL) |
+| LVS, equivalence, gate-level bench, grid, macros, placement, parasitics, corners | pass | pass | R07's layout, signoff (checkout of e2998a7, R05's RTL) |
 | Static IR drop per rail | 2.5% | not reached | |
 | DRC | no class of error beyond a stock block's | 324 M6.W.2 and 51 V7.M7.EN.1 markers at the M5 to M8 power via stacks (203 of 1,014 windows) | R07's layout, signoff drc |
 
