@@ -36,7 +36,8 @@ Timing repair               ``repair.tcl``        ``3_3_repair.odb``
 Detailed placement          ``detail_place.tcl``  ``3_4_detail_place.odb`` and ``.def``,
                                                   ``reports/setup_slow.rpt``, ``cells.txt``
 Clock trees and repair      ``cts.tcl``           ``4_1_cts.odb``, ``reports/cts_tree.txt``
-Global route                ``global_route.tcl``  ``5_1_grt.odb``, ``reports/grt.txt``
+Global route                ``global_route.tcl``  ``5_1_grt_route.odb`` and ``.segments``
+Repair on the global routes ``grt_repair.tcl``    ``5_1_grt.odb``, ``reports/grt.txt``
 Detailed route              ``detail_route.tcl``  ``5_2_route.odb``
 Fill                        ``fill.tcl``          ``5_3_fill.odb``
 Final reports               ``report.tcl``        ``6_final.odb`` and ``.def``
@@ -271,10 +272,14 @@ times that of M6 and M7. On R10's trees that put 51% of M2 in use against
 3% of M7, and setup at SS fell from -57 ps after the tree to -286 ps on the
 routed estimate. The 30% most critical nets are therefore routed with the
 layers' resistance in their cost (``-resistance_aware``), which read -87 ps
-on the same database. On the routes the stage repairs slew, setup and hold
-in turn, each outside an incremental session, and then legalizes the moved
-cells and routes their nets again. It then checks antennas and stops when
-a leaf net has guides above M5.
+on the same database. The routes are written out, and ``grt_repair.tcl``
+reads them back in a new session, because R10's slew repair made no
+progress in 47 minutes right after the route in the same session. Read
+back, the same repair took 14 minutes on R11's routes. The stage repairs
+slew, setup and hold in turn, each outside an incremental session, and
+then legalizes the moved cells and routes their nets again. Setup repair
+is limited to 1,250 attempts, about one for each violating endpoint. It
+then checks antennas and stops when a leaf net has guides above M5.
 
 ``make signoff`` runs ``signoff run`` on the final database and GDS,
 ``scripts/check_clock_tree.py`` (clock slew at every pin of both trees,

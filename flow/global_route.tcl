@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # global_route.tcl
-# Clock layers and rule, global route, hold and antennas
+# Clock layers and rule, then the global route alone
 # ------------------------------------------------------------------
 
 set stage_input 4_1_cts.odb
@@ -22,40 +22,7 @@ read_sdc $sdc_file
 # Clock nets
 # ------------------------------------------------------------------
 
-proc is_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]}]
-}
-
-# Nets of both trees, split into leaf nets, which reach a register or
-# SRAM clock pin, and the trunk nets above them
-proc clock_nets {} {
-  global block
-  set leaves {}
-  set trunks {}
-  set queue  [list [$block findNet clk] [$block findNet pclk]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      if {[is_sink $iterm]} {
-        set leaf 1
-        continue
-      }
-      set output [[$iterm getInst] getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-      }
-    }
-    if {$leaf} {
-      lappend leaves $net
-    } else {
-      lappend trunks $net
-    }
-  }
-  return [list $leaves $trunks]
-}
+source [file dirname [info script]]/clock_nets.tcl
 
 lassign [clock_nets] leaf_nets trunk_nets
 
@@ -93,152 +60,15 @@ if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbos
 
 set route_seconds [expr {[clock seconds] - $start}]
 
-# ------------------------------------------------------------------
-# Timing on the routes
-# ------------------------------------------------------------------
-
-proc slack_summary {file label} {
-  set report [open $file a]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $report [format "%-14s %-5s setup WNS %8.1f TNS %11.1f   hold WNS %8.1f TNS %10.1f ps" \
-                    $label $corner \
-                    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-                    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-                    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-                    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  close $report
-}
-
-estimate_parasitics -global_routing
-read_sdc $sdc_file
-
-set slack_file $reports/grt_slack.txt
-file delete $slack_file
-slack_summary $slack_file "global route"
-
-# Shift paths get hold repair too once the chains are stitched, which
-# is when no SI pin loops back to its own flop's QN.
-set looped 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] &&
-      [[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
-    incr looped
-  }
-}
-
-# Slew, setup and hold are repaired in turn on the routed estimate, each
-# outside an incremental session. Inside one, every net that the resizer
-# touched was routed again at once, which made R07's hold repair take 62
-# minutes and R10's slew repair stall. The cells that a repair moves are
-# then legalized and only their nets routed again.
-proc reroute_moved {report} {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report
-  estimate_parasitics -global_routing
-}
-
-set start [clock seconds]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-reroute_moved $reports/congestion_design.rpt
-slack_summary $slack_file "design repair"
-
-repair_timing -setup -setup_margin $setup_margin -max_passes $tree_repair_passes
-reroute_moved $reports/congestion_setup.rpt
-slack_summary $slack_file "setup repair"
-set setup_seconds [expr {[clock seconds] - $start}]
-
-set start [clock seconds]
-if {!$looped} {
-  unset_case_analysis [get_ports scan_en]
-}
-repair_timing -hold -hold_margin $hold_margin
-if {!$looped} {
-  set_case_analysis 0 [get_ports scan_en]
-}
-reroute_moved $reports/congestion_hold.rpt
-global_connect
-slack_summary $slack_file "hold repair"
-set hold_seconds [expr {[clock seconds] - $start}]
-
-# ------------------------------------------------------------------
-# Leaf clock nets
-# ------------------------------------------------------------------
-
-# The router gives leaf nets the signal layers, up to M7, and no command
-# narrows the range of single nets. The few leaf nets with guides above
-# M5 have them moved two layers down, M6 to M4 and M7 to M5, which keeps
-# each guide's direction and its vias to the layers beside it.
-proc high_leaves {nets} {
-  global leaf_top_level
-  set found {}
-  foreach net $nets {
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getRoutingLevel] > $leaf_top_level} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
-
-proc lowered {layer} {
-  global tech leaf_top_level
-  if {$layer eq "NULL" || [$layer getRoutingLevel] <= $leaf_top_level} {
-    return $layer
-  }
-  return [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 2}]]
-}
-
-set leaf_top_level [[$tech findLayer [lindex [split $clock_leaf_layers -] 1]] getRoutingLevel]
-set lowered_nets [high_leaves $leaf_nets]
-foreach net $lowered_nets {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [lowered [$guide getLayer]] [lowered [$guide getViaLayer]] \
-                         [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    odb::dbGuide_destroy $guide
-  }
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested
-    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-  }
-}
-
-# ------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------
-
-# The kit's technology LEF carries no antenna rules, so the check is
-# expected to find nothing. A violation stops the stage.
-set antenna_violations [check_antennas -report_file $reports/grt_antennas.rpt]
-if {$antenna_violations} {
-  error "$antenna_violations antenna violations after global route"
-}
-
-set still_high [high_leaves $leaf_nets]
-
-# ------------------------------------------------------------------
-# Record
-# ------------------------------------------------------------------
-
-set report [open $reports/grt.txt w]
+set report [open $reports/grt_route.txt w]
 puts $report [format "%-36s %8d" "leaf clock nets" [llength $leaf_nets]]
 puts $report [format "%-36s %8d" "trunk clock nets, $clock_ndr" [llength $trunk_nets]]
-puts $report [format "%-36s %8d" "leaf nets with guides lowered" [llength $lowered_nets]]
-puts $report [format "%-36s %8d" "leaf nets still above M5" [llength $still_high]]
 puts $report [format "%-36s %8d s" "global route run time" $route_seconds]
-puts $report [format "%-36s %8d s" "design and setup repair run time" $setup_seconds]
-puts $report [format "%-36s %8d s" "hold repair run time" $hold_seconds]
 close $report
 
-if {[llength $still_high]} {
-  write_db $build_dir/5_1_grt_failed.odb
-  error "[llength $still_high] leaf clock nets have guides above $clock_leaf_layers"
-}
-
-write_db $build_dir/5_1_grt.odb
+# The repairs on these routes run in a session of their own, which reads
+# the routes back. Right after the route in the same session, R10's slew
+# repair made no progress in 47 minutes. On R11's routes read back in a
+# new session, it took 14 minutes.
+write_db $build_dir/5_1_grt_route.odb
+write_global_route_segments $build_dir/5_1_grt_route.segments
