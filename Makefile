@@ -118,8 +118,9 @@ $(eval $(call route_stage,4_1_cts,cts,$(FLOW_DIR)/3_4_detail_place.odb,$(TIMED))
 $(eval $(call route_stage,5_1_grt_route,global_route,$(FLOW_DIR)/4_1_cts.odb,$(TIMED) flow/clock_nets.tcl))
 $(eval $(call route_stage,5_1_grt,grt_repair,$(FLOW_DIR)/5_1_grt_route.odb,$(TIMED) flow/clock_nets.tcl flow/slack_summary.tcl))
 $(eval $(call route_stage,5_2_route,detail_route,$(FLOW_DIR)/5_1_grt.odb))
-$(eval $(call route_stage,5_3_fill,fill,$(FLOW_DIR)/5_2_route.odb))
-$(eval $(call route_stage,6_final,report,$(FLOW_DIR)/5_3_fill.odb,$(TIMED)))
+$(eval $(call route_stage,5_3_eco,eco,$(FLOW_DIR)/5_2_route.odb,$(TIMED) flow/slack_summary.tcl))
+$(eval $(call route_stage,5_4_fill,fill,$(FLOW_DIR)/5_3_eco.odb))
+$(eval $(call route_stage,6_final,report,$(FLOW_DIR)/5_4_fill.odb,$(TIMED)))
 
 .PHONY: cts global-route route final
 cts:          $(FLOW_DIR)/4_1_cts.odb

@@ -39,7 +39,8 @@ Clock trees and repair      ``cts.tcl``           ``4_1_cts.odb``, ``reports/cts
 Global route                ``global_route.tcl``  ``5_1_grt_route.odb`` and ``.segments``
 Repair on the global routes ``grt_repair.tcl``    ``5_1_grt.odb``, ``reports/grt.txt``
 Detailed route              ``detail_route.tcl``  ``5_2_route.odb``
-Fill                        ``fill.tcl``          ``5_3_fill.odb``
+Threshold swaps for setup   ``eco.tcl``           ``5_3_eco.odb``, ``reports/eco_slack.txt``
+Fill                        ``fill.tcl``          ``5_4_fill.odb``
 Final reports               ``report.tcl``        ``6_final.odb`` and ``.def``
 Views, one corner a session ``views.tcl``         ``views/CORNER/``
 =========================== ===================== ============================================
@@ -280,6 +281,15 @@ slew, setup and hold in turn, each outside an incremental session, and
 then legalizes the moved cells and routes their nets again. Setup repair
 is limited to 1,250 attempts, about one for each violating endpoint. It
 then checks antennas and stops when a leaf net has guides above M5.
+
+After detailed routing, ``eco.tcl`` extracts the routed database and swaps
+the cells of the worst failing setup paths to their SLVT flavor, in up to
+ten rounds of 300 paths. The three flavors of a cell share its outline and
+pin shapes, so no wire moves and only the GDS changes. A cell whose output
+has less than 10 ps of hold slack keeps its flavor. On R07's routed
+database two such rounds took the total negative slack at SS from -85.4 to
+-49.4 ns and left hold at FF as it was (-22.2 ps). The resizer's own swap
+move crashed on the routed database in the global router's callback.
 
 ``make signoff`` runs ``signoff run`` on the final database and GDS,
 ``scripts/check_clock_tree.py`` (clock slew at every pin of both trees,
