@@ -277,10 +277,12 @@ on the same database. The routes are written out, and ``grt_repair.tcl``
 reads them back in a new session, because R10's slew repair made no
 progress in 47 minutes right after the route in the same session. Read
 back, the same repair took 14 minutes on R11's routes. The stage repairs
-slew, setup and hold in turn, each outside an incremental session, and
-then legalizes the moved cells and routes their nets again. Setup repair
-is limited to 1,250 attempts, about one for each violating endpoint. It
-then checks antennas and stops when a leaf net has guides above M5.
+slew, setup and hold in turn and then, once, legalizes the moved cells and
+routes their nets again. Once an incremental route has ended in a session,
+every later change makes the router check the whole grid for overflow, and
+R11's hold repair placed about 20 buffers a minute after one, against 550
+in a fresh session. The stage then checks antennas and stops when a leaf
+net has guides above M5.
 
 After detailed routing, ``eco.tcl`` extracts the routed database and swaps
 the cells of the worst failing setup paths to their SLVT flavor, in up to

@@ -48,29 +48,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Slew, setup and hold are repaired in turn on the routed estimate, each
-# outside an incremental session. Inside one, every net that the resizer
-# touched was routed again at once, which made R07's hold repair take 62
-# minutes. The cells that a repair moves are then legalized and only
-# their nets routed again.
-proc reroute_moved {report} {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report
-  estimate_parasitics -global_routing
-}
-
+# Slew, setup and hold are repaired in turn on the routed estimate, and
+# the moved cells are legalized and their nets routed again only once, at
+# the end. Once an incremental route has ended, every later change made
+# the router check the whole grid for overflow: R11's hold repair then
+# placed about 20 buffers a minute, against 550 in a fresh session.
 set start [clock seconds]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-reroute_moved $reports/congestion_design.rpt
 slack_summary $slack_file "design repair"
 
-# One attempt for each violating endpoint. On R11's routes the worst
-# slack went from -104 to -57 ps in the first 200 attempts, and the
-# endpoints' total from -20.5 to -9.3 ns in the first 1,180, which took
-# 20 minutes. The rest is left to the routed database.
-repair_timing -setup -setup_margin $setup_margin -max_iterations 1250 -verbose
-reroute_moved $reports/congestion_setup.rpt
+repair_timing -setup -setup_margin $setup_margin -max_passes $tree_repair_passes -verbose
 slack_summary $slack_file "setup repair"
 set setup_seconds [expr {[clock seconds] - $start}]
 
@@ -82,10 +69,15 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 if {!$looped} {
   set_case_analysis 0 [get_ports scan_en]
 }
-reroute_moved $reports/congestion_hold.rpt
-global_connect
 slack_summary $slack_file "hold repair"
 set hold_seconds [expr {[clock seconds] - $start}]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+global_connect
+slack_summary $slack_file "legalized"
 
 # ------------------------------------------------------------------
 # Leaf clock nets
