@@ -101,23 +101,26 @@ place:        $(FLOW_DIR)/3_4_detail_place.odb
 # Clock trees, routing and finishing
 # ------------------------------------------------------------------
 
-# These stages run at eight threads and repeat exactly at that count.
+# These stages run at eight threads and detailed routing at twelve, and
+# each repeats exactly at its count. At eight threads, R07's detailed
+# routing took 94 minutes and peaked at 33 GB.
 ROUTE_CORES    := 8
-OPENROAD_ROUTE := BUILD_DIR=$(FLOW_DIR) openroad -no_init -exit -threads $(ROUTE_CORES)
+DRT_CORES      := 12
+OPENROAD_ROUTE := BUILD_DIR=$(FLOW_DIR) openroad -no_init -exit -threads
 
-# route_stage NAME, SCRIPT, INPUT, MORE INPUTS
+# route_stage NAME, SCRIPT, INPUT, MORE INPUTS, THREADS
 define route_stage
 $(FLOW_DIR)/stamps/$(1): $(3) FORCE
 	$$(call stamp,$(3) flow/$(2).tcl flow/settings.tcl $(4))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)
-	$$(OPENROAD_ROUTE) flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1
+	$$(OPENROAD_ROUTE) $(or $(5),$(ROUTE_CORES)) flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1
 endef
 
 $(eval $(call route_stage,4_1_cts,cts,$(FLOW_DIR)/3_4_detail_place.odb,$(TIMED)))
 $(eval $(call route_stage,5_1_grt_route,global_route,$(FLOW_DIR)/4_1_cts.odb,$(TIMED) flow/clock_nets.tcl))
 $(eval $(call route_stage,5_1_grt,grt_repair,$(FLOW_DIR)/5_1_grt_route.odb,$(TIMED) flow/clock_nets.tcl flow/slack_summary.tcl))
-$(eval $(call route_stage,5_2_route,detail_route,$(FLOW_DIR)/5_1_grt.odb))
+$(eval $(call route_stage,5_2_route,detail_route,$(FLOW_DIR)/5_1_grt.odb,,$(DRT_CORES)))
 $(eval $(call route_stage,5_3_eco,eco,$(FLOW_DIR)/5_2_route.odb,$(TIMED) flow/slack_summary.tcl))
 $(eval $(call route_stage,5_4_fill,fill,$(FLOW_DIR)/5_3_eco.odb))
 $(eval $(call route_stage,6_final,report,$(FLOW_DIR)/5_4_fill.odb,$(TIMED)))
@@ -155,7 +158,7 @@ VIEW_CORNERS := SS TT FF
 
 define view
 $(FLOW_DIR)/views/$(1)/warp_engine_$(1).lib: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/settings.tcl
-	VIEW_CORNER=$(1) $$(OPENROAD_ROUTE) flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1
+	VIEW_CORNER=$(1) $$(OPENROAD_ROUTE) $(ROUTE_CORES) flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(corner))))
 
