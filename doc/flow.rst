@@ -49,9 +49,9 @@ A stage is run again when the content of one of its inputs changes, which
 includes the database before it, its script, ``flow/settings.tcl`` and, for
 the timed stages, the constraints. The Makefile keeps a hash of these inputs
 for every stage in ``build/flow/rtl/stamps/``, so a changed date alone
-rebuilds nothing. Logs are written to ``build/flow/rtl/logs/``. All runs use
-eight threads, because placement and repair give repeatable results only at
-a fixed thread count.
+rebuilds nothing. Logs are written to ``build/flow/rtl/logs/``. Every stage
+runs at eight threads, detailed routing at twelve, because placement, repair
+and routing give repeatable results only at a fixed thread count.
 
 Synthesis maps to the slow (WC) Liberty views and to LVT cells alone. RVT
 is read for the ICGx4 cell that ``clock_gate`` instantiates, but every
@@ -281,8 +281,10 @@ slew, setup and hold in turn and then, once, legalizes the moved cells and
 routes their nets again. Once an incremental route has ended in a session,
 every later change makes the router check the whole grid for overflow, and
 R11's hold repair placed about 20 buffers a minute after one, against 550
-in a fresh session. The stage then checks antennas and stops when a leaf
-net has guides above M5.
+in a fresh session. Without one, but after slew and setup repair in the
+same session, it placed about 175 a minute and took 68 minutes, and the
+stage took 131 minutes in all. The stage then checks antennas and stops
+when a leaf net has guides above M5.
 
 After detailed routing, ``eco.tcl`` extracts the routed database and swaps
 the cells of the worst failing setup paths to their SLVT flavor, in up to
@@ -365,6 +367,10 @@ Setup TNS, all groups                       -1.04 ns
 Scan chains                                 12, of 2,309 or 2,310 flops
 =========================================== ====================
 
+R11's global route stages (commit 88cd91e) ended with no overflow, at
+-64.7 ps of setup (TNS -6.3 ns) at SS and -10.3 ps of hold at FF on the
+routed estimate, with 314,964 instances. The run record gives each step.
+
 The stages after placement were run on R05's netlist (runs R07), at eight
 threads. The clock trees took 41 minutes, global route with its hold
 repair 80, detailed routing 104 (at most 33 GB, no violation left), fill,
@@ -378,5 +384,6 @@ data pins exceed 100 ps, since no slew repair runs after the clock trees.
 pre-placement repair 9, scan stitching under 1, the constraint checks 2,
 and ``signoff run --early`` with ``scripts/check_floorplan.py`` 3. The
 whole CI run took 30 minutes then, 23 minutes for commit 4b2b0ea and 25.5
-minutes for commit 116c12a, whose clean-clone runs passed with an empty
-HOME while two flow runs shared the machine.
+minutes for commit 116c12a and 25.7 minutes for commit 88cd91e, whose
+clean-clone runs passed with an empty HOME while flow runs shared the
+machine.

@@ -24,7 +24,7 @@ R07   2a170de   GDS, views, sign-off  -266       -85        -22.2  0          0 
 R08   f8fa9c3   setup repair, stopped -353       n/r        n/r    n/r        n/r   36,388
 R09   8f3ab3b   detailed placement    -31        -0.24      n/r    n/r        n/r   36,345
 R10   6e6b6ab   global route          -87        -18.8      -46.3  0          n/r   36,345
-R11   5805a9b   clock trees           -103       -11.2      -43.5  n/r        n/r   36,269
+R11   5805a9b   global route          -65        -6.3       -10.3  0          n/r   36,269
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
 R02a uses the platform's adder map and R02b and R03 do not. R03 is the
@@ -40,6 +40,8 @@ separate boxes and was stopped during repair. R09 is the RTL with wide adds
 split over two stages. R10 took R09's placement through the clock trees
 and global route of commits ad56283 and 6e6b6ab, with R09's power grid;
 its figures are the routed estimate before the repairs of that stage.
-R11 is the final run of the frozen RTL (commit 5805a9b) with the flow of
-commit 6e6b6ab, by ``make final gds views``; its figures are those at
-the end of the clock tree stage, the last one finished. The areas are those of synthesis, macros included.
+R11 is the final run of the frozen RTL (commit 5805a9b) by ``make final gds
+views``, with the flow of commit 6e6b6ab to the clock trees and that of
+commit 88cd91e for global route. Its figures are the routed estimate at
+the end of the global route stage, the last one finished, with hold at FF.
+The areas are those of synthesis, macros included.

@@ -24,10 +24,11 @@ The block is **not signed off**. The RTL is frozen at commit 5805a9b: from
 there on, an RTL change needs a reason from a report, a review or a failing
 test. The full RTL, the testbench and every stage of the flow to GDS and
 views exist. The final run of the frozen RTL (R11) has been placed within
-the timing target (-41 ps of setup at SS in `func_aged`) and has its clock
-trees built (-103 ps after the tree stage's repairs, on placement
-estimates). Its routing, GDS and a whole `make signoff` have not run yet,
-and the repair after the resistance-aware global route stalled on R10.
+the timing target (-41 ps of setup at SS in `func_aged`), has its clock
+trees built, and is globally routed with no overflow: after that stage's
+repairs the routed estimate reads -64.7 ps of setup (TNS -6.3 ns) at SS
+and -10.3 ps of hold at FF. Its detailed routing, the threshold swap stage
+that follows it, the GDS and a whole `make signoff` have not run yet.
 The stages after placement were last completed end to end on an older
 netlist (R07), whose sign-off misses are listed in `signoff/pending`: setup
 by 266 ps, hold, data slew, clock slew at SS and DRC at the power via
@@ -54,10 +55,11 @@ commit 096f51d) and the flow of commit 2a170de, not from the frozen RTL.
 | Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 244,371 | 5805a9b, R11 |
 | Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -41 ps, TNS -1.04 ns | 5805a9b, R11 |
 | Setup WNS at SS, func_aged, after the clock tree stage | 0 | -103 ps, TNS -11.2 ns, hold -43.5 ps at FF (estimates) | 5805a9b, R11 |
-| Setup WNS at SS, func_aged, global-route estimate | 0 | -87 ps before repair (R09's netlist) | 6e6b6ab, R10 |
+| Setup WNS at SS, func_aged, global-route estimate | 0 | -64.7 ps, TNS -6.3 ns after the stage's repairs (-103.9 ps before them) | 88cd91e, R11 |
+| Hold WNS, global-route estimate | 0 | 15.1 ps at SS, -10.3 ps at FF (one endpoint) | 88cd91e, R11 |
 | Setup WNS at SS, func_aged, routed and extracted | 0 | -266 ps, 1,964 endpoints (signoff slack) | R07's layout, signoff |
 | Hold WNS, routed and extracted | 0 | -22 ps at FF in func_aged, -87 ps in shift (signoff slack) | R07's layout, signoff |
-| SLVT share of instances | at most 32% | 6.8% placed | 5805a9b, R11 |
+| SLVT share of instances | at most 32% | 6.8% placed, 9.9% after global route | 5805a9b, 88cd91e, R11 |
 | Utilization of the L | 54% | 53.7% placed (`scripts/check_floorplan.py`) | 5805a9b, R11 |
 | Scan chains | 12, balanced within one flop | 12 of 2,309 or 2,310 flops, one lockup latch | 5805a9b, R11 |
 | Clock skew | 80 ps | 27.2 ps `clk`, 59.8 ps `pclk` at SS, tree estimate; 66.1 ps routed on R07 (`scripts/check_clock_tree.py`) | 5805a9b, R11; 2a170de, R07 |
