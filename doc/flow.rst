@@ -278,12 +278,13 @@ reads them back in a new session, because R10's slew repair made no
 progress in 47 minutes right after the route in the same session. Read
 back, the same repair took 14 minutes on R11's routes. The stage repairs
 slew, setup and hold in turn and then, once, legalizes the moved cells and
-routes their nets again. Once an incremental route has ended in a session,
-every later change makes the router check the whole grid for overflow, and
-R11's hold repair placed about 20 buffers a minute after one, against 550
-in a fresh session. Without one, but after slew and setup repair in the
-same session, it placed about 175 a minute and took 68 minutes, and the
-stage took 131 minutes in all. The stage then checks antennas and stops
+routes their nets again. With a legalization and incremental route after
+each repair, R11's hold repair placed fewer than 100 buffers a minute, and
+stack samples showed each of its updates running the router's overflow
+check over the whole grid. With one legalization at the end, it placed
+about 175 a minute and took 68 minutes, and the stage took 131 minutes in
+all. In a fresh session that had run no other repair, hold repair alone
+placed about 550 a minute. The stage then checks antennas and stops
 when a leaf net has guides above M5.
 
 After detailed routing, ``eco.tcl`` extracts the routed database and swaps

@@ -50,9 +50,9 @@ foreach inst [$block getInsts] {
 
 # Slew, setup and hold are repaired in turn on the routed estimate, and
 # the moved cells are legalized and their nets routed again only once, at
-# the end. Once an incremental route has ended, every later change made
-# the router check the whole grid for overflow: R11's hold repair then
-# placed about 20 buffers a minute, against 550 in a fresh session.
+# the end. With that done after each repair, R11's hold repair placed
+# fewer than 100 buffers a minute, and each update ran the router's
+# overflow check over the whole grid.
 set start [clock seconds]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 slack_summary $slack_file "design repair"

@@ -82,11 +82,11 @@ to -108.3 ps and its TNS from -20.5 to -35.9 ns. Setup repair then reached
 -72.2 ps and -7.1 ns. Its limit of 1,250 iterations was not held, since
 the installed OpenROAD does not count iterations across endpoints, and it
 ran for about 45 minutes. Each repair was followed by a legalization and
-an incremental route. After these, hold repair placed about 20 buffers a
-minute. The stacks showed the router checking the whole grid for overflow
-(``FastRouteCore::getOverflow3D``, ``check2DEdgesUsage``) in each update,
-which a fresh session did not do. The stage was stopped after 1,019 hold
-buffers. It now repairs slew, setup and hold in turn and legalizes and
+an incremental route. After these, hold repair placed fewer than 100
+buffers a minute (958 in its first ten minutes or more), and stack samples
+showed each of its updates running the router's overflow check over the
+whole grid (``FastRouteCore::getOverflow3D``, ``check2DEdgesUsage``). The
+stage was stopped after 1,019 hold buffers. It now repairs slew, setup and hold in turn and legalizes and
 routes the moved cells once, at the end (commit 88cd91e).
 
 That stage ran from the same routes in 131 minutes at eight threads, with
