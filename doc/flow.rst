@@ -37,7 +37,8 @@ Detailed placement          ``detail_place.tcl``  ``3_4_detail_place.odb`` and `
                                                   ``reports/setup_slow.rpt``, ``cells.txt``
 Clock trees and repair      ``cts.tcl``           ``4_1_cts.odb``, ``reports/cts_tree.txt``
 Global route                ``global_route.tcl``  ``5_1_grt_route.odb`` and ``.segments``
-Repair on the global routes ``grt_repair.tcl``    ``5_1_grt.odb``, ``reports/grt.txt``
+Slew and setup repair       ``grt_repair.tcl``    ``5_1_grt_setup.odb`` and ``.segments``
+Hold repair, leaf guides    ``grt_hold.tcl``      ``5_1_grt.odb``, ``reports/grt.txt``
 Detailed route              ``detail_route.tcl``  ``5_2_route.odb``
 Threshold swaps for setup   ``eco.tcl``           ``5_3_eco.odb``, ``reports/eco_slack.txt``
 Fill                        ``fill.tcl``          ``5_4_fill.odb``
@@ -276,16 +277,18 @@ layers' resistance in their cost (``-resistance_aware``), which read -87 ps
 on the same database. The routes are written out, and ``grt_repair.tcl``
 reads them back in a new session, because R10's slew repair made no
 progress in 47 minutes right after the route in the same session. Read
-back, the same repair took 14 minutes on R11's routes. The stage repairs
-slew, setup and hold in turn and then, once, legalizes the moved cells and
-routes their nets again. With a legalization and incremental route after
-each repair, R11's hold repair placed fewer than 100 buffers a minute, and
-stack samples showed each of its updates running the router's overflow
-check over the whole grid. With one legalization at the end, it placed
-about 175 a minute and took 68 minutes, and the stage took 131 minutes in
-all. In a fresh session that had run no other repair, hold repair alone
-placed about 550 a minute. The stage then checks antennas and stops
-when a leaf net has guides above M5.
+back, the same repair took 14 minutes on R11's routes. It repairs slew and
+setup, then once legalizes the moved cells and routes their nets again,
+and writes the routes out once more. ``grt_hold.tcl`` reads them back and
+repairs hold in a session of its own. With a legalization and incremental
+route after each repair, R11's hold repair placed fewer than 100 buffers a
+minute, and stack samples showed each of its updates running the router's
+overflow check over the whole grid. After slew and setup repair in the
+same session, with one legalization at the end, it placed about 175 a
+minute and took 68 minutes, and that stage took 131 minutes in all. In a
+fresh session that had run no other repair, hold repair alone placed about
+550 a minute. The hold stage then legalizes and routes the moved cells,
+checks antennas and stops when a leaf net has guides above M5.
 
 After detailed routing, ``eco.tcl`` extracts the routed database and swaps
 the cells of the worst failing setup paths to their SLVT flavor, in up to

@@ -116,9 +116,10 @@ about 550 in the fresh session of the trial, where it also needed only
 about 6,200, since setup repair had not run before it. A session of its
 own for hold repair is the next change to this stage.
 
-Detailed routing of this database was started at twelve threads and is
-stopped with the session, after its first pass (98,570 violations, against
-70,511 on R07). The threshold swaps, the GDS, the views and ``make
-signoff`` have not run. The comment correction of commit 88add2d changes
-``grt_repair.tcl``, so the next ``make`` runs the global route repair
-again.
+Detailed routing of this database was started at twelve threads. Its
+first pass left 98,570 violations (70,511 on R07), and it was stopped in
+its second pass, since the session could not reach the GDS and sign-off.
+The threshold swaps, the GDS, the views and ``make signoff`` have not run.
+Hold repair now has a stage and a session of its own (``grt_hold.tcl``),
+so the next ``make`` runs the global route repairs again from R11's
+routes.
