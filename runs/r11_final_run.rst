@@ -120,6 +120,11 @@ Detailed routing of this database was started at twelve threads. Its
 first pass left 98,570 violations (70,511 on R07), and it was stopped in
 its second pass, since the session could not reach the GDS and sign-off.
 The threshold swaps, the GDS, the views and ``make signoff`` have not run.
-Hold repair now has a stage and a session of its own (``grt_hold.tcl``),
-so the next ``make`` runs the global route repairs again from R11's
-routes.
+Hold repair now has a stage and a session of its own (``grt_hold.tcl``,
+commit 2776bc1), so the next ``make`` runs the global route repairs again
+from R11's routes. ``grt_hold.tcl`` alone was tried on R11's routes with
+no slew or setup repair before it, at three threads: hold repair,
+legalization and rerouting took 14 minutes and left 11.9 ps of hold slack
+at FF and 36.4 ps at SS, with setup at -109.7 ps. It lowered the guides of
+901 leaf clock nets and found no antenna violation. The two stages have
+not yet run in sequence.
