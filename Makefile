@@ -34,6 +34,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 OPENROAD       := BUILD_DIR=$(FLOW_DIR) openroad -no_init -exit -threads $(NUM_CORES)
 SIGNOFF_CONFIG := signoff/warp_engine.toml
 
+# Extra arguments of the sign-off run, such as -j 14 or --record
+SIGNOFF_FLAGS  :=
+
 .PHONY: FORCE
 FORCE:
 
@@ -207,7 +210,7 @@ scan-shift: $(FLOW_DIR)/3_2_scan_stitch.odb
 .PHONY: signoff
 signoff: $(FLOW_DIR)/6_final.gds views
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(VARIANT) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(VARIANT) $(SIGNOFF_FLAGS) || failed=1; \
 	python3 scripts/check_clock_tree.py --db $(FLOW_DIR)/6_final.odb --def $(FLOW_DIR)/6_final.def \
 	  --out build/check_clock_tree --threads $(ROUTE_CORES) || failed=1; \
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_final.def \

@@ -179,6 +179,9 @@ def utilization(design, shape, sizes, settings, tolerance, report):
             - (shape["width"] - shape["notch_x"]) * (shape["height"] - shape["notch_y"]))
     used = 0.0
     for component in design["components"].values():
+        # Fillers and decaps only close the gaps of the final rows.
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
         width, height = sizes[component["master"]]
         used += width * height
     value = used / core
