@@ -126,7 +126,16 @@ GRT_SESSION := flow/grt_session.tcl flow/clock_nets.tcl flow/slack_summary.tcl
 $(eval $(call route_stage,5_1_grt_setup,grt_repair,$(FLOW_DIR)/5_1_grt_route.odb,$(TIMED) $(GRT_SESSION)))
 $(eval $(call route_stage,5_1_grt,grt_hold,$(FLOW_DIR)/5_1_grt_setup.odb,$(TIMED) $(GRT_SESSION)))
 $(eval $(call route_stage,5_2_route,detail_route,$(FLOW_DIR)/5_1_grt.odb,,$(DRT_CORES)))
-$(eval $(call route_stage,5_3_eco,eco,$(FLOW_DIR)/5_2_route.odb,$(TIMED) flow/slack_summary.tcl))
+
+# The threshold swaps read parasitics that extract.tcl writes from a
+# session of its own, since extraction rewrites the wires it reads.
+$(FLOW_DIR)/stamps/5_3_eco: $(FLOW_DIR)/5_2_route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/settings.tcl $(TIMED) flow/slack_summary.tcl)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/5_3_eco
+	$(OPENROAD_ROUTE) $(ROUTE_CORES) flow/extract.tcl > $(FLOW_DIR)/logs/5_3_extract.log 2>&1
+	$(OPENROAD_ROUTE) $(ROUTE_CORES) flow/eco.tcl > $(FLOW_DIR)/logs/5_3_eco.log 2>&1
+
 $(eval $(call route_stage,5_4_fill,fill,$(FLOW_DIR)/5_3_eco.odb))
 $(eval $(call route_stage,6_final,report,$(FLOW_DIR)/5_4_fill.odb,$(TIMED)))
 

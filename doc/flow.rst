@@ -40,6 +40,7 @@ Global route                ``global_route.tcl``  ``5_1_grt_route.odb`` and ``.s
 Slew and setup repair       ``grt_repair.tcl``    ``5_1_grt_setup.odb`` and ``.segments``
 Hold repair, leaf guides    ``grt_hold.tcl``      ``5_1_grt.odb``, ``reports/grt.txt``
 Detailed route              ``detail_route.tcl``  ``5_2_route.odb``
+Routed parasitics           ``extract.tcl``       ``5_3_eco_routed.spef``
 Threshold swaps for setup   ``eco.tcl``           ``5_3_eco.odb``, ``reports/eco_slack.txt``
 Fill                        ``fill.tcl``          ``5_4_fill.odb``
 Final reports               ``report.tcl``        ``6_final.odb`` and ``.def``
@@ -286,18 +287,26 @@ minute, and stack samples showed each of its updates running the router's
 overflow check over the whole grid. After slew and setup repair in the
 same session, with one legalization at the end, it placed about 175 a
 minute and took 68 minutes, and that stage took 131 minutes in all. In a
-fresh session that had run no other repair, hold repair alone placed about
-550 a minute. The hold stage then legalizes and routes the moved cells,
+session of its own after the slew and setup stage, hold repair found 3,187
+endpoints that missed hold, placed 1,195 buffers and left 14.1 ps of slack
+at FF, in 12.5 minutes with the legalization and reroute (run R11). The
+hold stage then legalizes and routes the moved cells,
 checks antennas and stops when a leaf net has guides above M5.
 
-After detailed routing, ``eco.tcl`` extracts the routed database and swaps
-the cells of the worst failing setup paths to their SLVT flavor, in up to
-ten rounds of 300 paths. The three flavors of a cell share its outline and
-pin shapes, so no wire moves and only the GDS changes. A cell whose output
-has less than 10 ps of hold slack keeps its flavor. On R07's routed
-database two such rounds took the total negative slack at SS from -85.4 to
--49.4 ns and left hold at FF as it was (-22.2 ps). The resizer's own swap
-move crashed on the routed database in the global router's callback.
+After detailed routing, ``extract.tcl`` extracts the routed database in a
+session that writes only the parasitics, and ``eco.tcl`` reads them with
+the routed database and swaps the cells of the worst failing setup paths to
+their SLVT flavor, in up to ten rounds of 300 paths. Extraction orders
+every net's wire again and drops the router's patch rectangles. On R11 the
+database written after it had none of the 502,068 patches that R07's final
+DEF held, and sign-off's DRC found 82,241 V1.M2.EN.2 markers, in the 203
+windows it drew, at stacked first and second vias. The three flavors of a
+cell share its outline and pin shapes, so no wire moves and only the GDS
+changes. A cell whose output has less than 10 ps of hold slack keeps its
+flavor. On R07's routed database two such rounds took the total negative
+slack at SS from -85.4 to -49.4 ns and left hold at FF as it was (-22.2
+ps). The resizer's own swap move crashed on the routed database in the
+global router's callback.
 
 ``make signoff`` runs ``signoff run`` on the final database and GDS,
 ``scripts/check_clock_tree.py`` (clock slew at every pin of both trees,

@@ -16,8 +16,6 @@ file mkdir $reports
 # Extracted timing
 # ------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/5_3_eco_routed.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_3_eco_routed.spef
 }
