@@ -128,3 +128,123 @@ legalization and rerouting took 14 minutes and left 11.9 ps of hold slack
 at FF and 36.4 ps at SS, with setup at -109.7 ps. It lowered the guides of
 901 leaf clock nets and found no antenna violation. The two stages have
 not yet run in sequence.
+
+Global route repairs in two stages
+==================================
+
+``make final gds views`` was then run again with the flow of commit
+2776bc1. It took the cached global routes and ran the two repair stages in
+turn, at eight threads. Slew and setup repair (``5_1_grt_setup``) gave the
+same figures as before, down to -92.2 ps and -3.6 ns, in 58 minutes. Its
+legalization and reroute then cost 6 ps and 2.1 ns. Hold repair, in a
+session of its own (``5_1_grt``), found 3,187 endpoints that missed hold,
+placed 1,195 buffers and took 12.5 minutes with its legalization and
+reroute, against 68 minutes and about 11,900 buffers in the single stage.
+The stage lowered the guides of 898 leaf clock nets, and check_antennas
+found no violation (``reports/grt_slack.txt``).
+
+================== ============== ============= ============= ============
+Step               Setup WNS, SS  Setup TNS, SS Hold WNS, SS  Hold WNS, FF
+================== ============== ============= ============= ============
+Setup repair       -92.2 ps       -3.6 ns       -42.7 ps      -45.7 ps
+Legalized          -98.5 ps       -5.7 ns       -43.8 ps      -46.1 ps
+Read back          -98.5 ps       -5.5 ns       -43.8 ps      -46.1 ps
+Hold repair        -98.3 ps       -6.7 ns       35.8 ps       15.0 ps
+Legalized          -99.6 ps       -7.0 ns       35.8 ps       14.1 ps
+================== ============== ============= ============= ============
+
+Detailed route, threshold swaps and the final layout
+====================================================
+
+Detailed routing at twelve threads took 109 minutes and peaked at 35.7 GB.
+Its first pass left 126,181 violations, and the seventeenth none. No
+antenna violation was found. The threshold swap stage then ran seven rounds
+in 10 minutes and swapped 3,541 cells to SLVT. Rounds three to seven moved
+only the total, since the worst path is SLVT already. The extracted timing
+read as follows at SS in ``func_aged``, with hold at FF
+(``reports/eco_slack.txt``).
+
+================== ============== ============= ============= ============
+Step               Setup WNS, SS  Setup TNS, SS Hold WNS, SS  Hold WNS, FF
+================== ============== ============= ============= ============
+Routed, extracted  -87.6 ps       -9.8 ns       32.9 ps       7.7 ps
+Swap round 1       -76.4 ps       -3.5 ns       25.1 ps       0.1 ps
+Swap round 7       -76.4 ps       -2.0 ns       20.8 ps       0.1 ps
+================== ============== ============= ============= ============
+
+The final layout holds 314,805 instances, 34,645 of them SLVT (11.0%).
+Fillers and decaps aside, the cells and macros take 58.8% of the L
+(``scripts/check_floorplan.py``). The flow's final report lists 650 pins
+over the 100 ps data slew limit, against 13,422 on R07. The worst are the
+scan enable pins of seven dispatcher flops at 255 ps, and the median of
+the 650 is 116 ps.
+
+The worst setup paths run from the dispatcher's read row register to lane
+1's probe registers (-76.4 ps) and from the active canvas registers to the
+write manager's row address (-75.9 ps). A slack probe on the old global
+route database showed room on the far side of both. The canvas registers'
+own inputs have 821 ps of slack and the row address registers' outputs 217
+to 627 ps, so a later clock at the row address registers or an earlier one
+at the canvas registers would recover these paths. The read row register's
+input has 84 ps, while lane 1's last-probe flag has none on its output.
+
+Sign-off
+========
+
+``signoff run`` was started on the final layout with ``-j 12 --record``,
+and the project's own checks beside it, with the commands of ``make
+signoff``. The checks that finished before the session had to end gave the
+results below, and the routing, LVS, power, IR drop, timing, crossings and
+record checks had not reported. The timing check's own reports were read
+from its folder.
+
+============ ========= ==================================================
+Check        Result    Figure
+============ ========= ==================================================
+size         open      222,270 cells without buffers and ties, bar 150,000
+design       pass
+bench        pass      16 of 16
+structure    pass
+coverage     pass
+mutants      pass      4 control survivors, as before
+grid         pass
+equiv        pass
+gatesim      pass      24 of 24
+rtl          pass      68 of 84,493 points rest on random cycles
+placement    pass
+drc          open      see below
+============ ========= ==================================================
+
+The timing reports give a worst setup slack of -76.4 ps at SS in
+``func_aged`` and -28.7 ps in ``func``, on the same paths as the flow's
+own. Hold is met in both functional modes, with 0.1 ps left at FF in
+``func_aged``. In ``shift`` six paths miss hold at each corner. The worst
+(-39.9 ps at SS and FF) runs from ``scan_in[0]`` to the output stage of
+the core reset's synchronizer in ``pclk``, the first flop of its chain,
+and five (-13.5 to -21.6 ps at SS) from the register file's descriptors to
+their active copies, which cross from ``pclk`` to ``clk``. The flow repairs
+hold with the functional constraints only. 651 pins exceed the data slew
+limit at SS, 128 at TT and 57 at FF.
+
+DRC found 82,241 V1.M2.EN.2 markers in the 203 windows it drew, with
+smaller counts in M2.S.6, M3.S.6, V1.S.3 and M4.S.2, and 41 wire pieces of
+the database missing from the GDS. The markers sit at stacked first and
+second vias whose second metal is no larger than the via pads. The
+router's patches that widen such pads were in ``5_2_route.odb`` (33,578 in
+its first 20,000 nets) and in R07's final DEF (502,068), but none was left
+in ``5_3_eco.odb``. The threshold swap stage had extracted parasitics in
+the session that then wrote the database, and extraction orders every
+wire again without its patches. Extraction now runs in a session of its
+own (``extract.tcl``, commit f4c2d6c). Run from the same routed database,
+the stage kept the patches and gave the same slack figures.
+
+The project's own checks on the final layout gave these results.
+``scripts/check_clock_tree.py`` reads a worst clock slew of 45.2 ps
+(``pclk``, SS) and a worst skew of 34.8 ps (``clk``, SS, ``func_aged``)
+over every corner and mode, and fails on the layers: 27 leaf nets of the
+capture gate in ``cfg_cdc`` have wire on M6, and 358 of 1,618 trunk nets
+have wire below M6 more than 3 um from a pin (up to 11.8 um of M3). The
+floorplan check passes once fillers and decaps are left out of the
+utilization (commit 667534e). The scan shift simulation passes on the final
+netlist (12 of 12 chains, 2,390 cycles), and the four-state reset check
+passes.

@@ -13,7 +13,7 @@ Configuration is over APB4. The block is implemented flat on ASAP7 at
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run R07 (`runs/r07_route_r05.rst`), R05's netlist after
+The picture shows run R11 (`runs/r11_final_run.rst`), the frozen RTL after
 detailed routing, drawn by `scripts/layout_picture.py` from the final DEF:
 the L with its empty north-east notch, lane 0's banks on the north edge,
 lane 1's on the west edge and the two output buffers in the foot.
@@ -22,19 +22,17 @@ lane 1's on the west edge and the two output buffers in the foot.
 
 The block is **not signed off**. The RTL is frozen at commit 5805a9b: from
 there on, an RTL change needs a reason from a report, a review or a failing
-test. The full RTL, the testbench and every stage of the flow to GDS and
-views exist. The final run of the frozen RTL (R11) has been placed within
-the timing target (-41 ps of setup at SS in `func_aged`), has its clock
-trees built, and is globally routed with no overflow: after that stage's
-repairs the routed estimate reads -64.7 ps of setup (TNS -6.3 ns) at SS
-and -10.3 ps of hold at FF. Its detailed routing, the threshold swap stage
-that follows it, the GDS and a whole `make signoff` have not run yet.
-The stages after placement were last completed end to end on an older
-netlist (R07), whose sign-off misses are listed in `signoff/pending`: setup
-by 266 ps, hold, data slew, clock slew at SS and DRC at the power via
-stacks. The flow has since been changed for each of them (R10), but those
-changes have not yet been seen on a routed layout. The synthesized netlist
-is about five times the planned size.
+test. The final run of the frozen RTL (R11) has reached the GDS and the
+views. On its final layout sign-off's timing reads -76.4 ps of setup at SS
+in `func_aged`, hold is met in both functional modes, and six paths miss
+hold in `shift` by up to 39.9 ps. 651 pins exceed the data slew limit at
+SS. The GDS of that run lost the router's patch rectangles in the threshold
+swap stage, and sign-off's DRC flags the stacked vias that they should
+have covered. The stage has been fixed and rerun from the same routed
+database. A whole `signoff run` of R11 was started but stopped before its
+routing, LVS, power, IR drop, timing, crossings and record checks had
+reported. The misses are listed in `signoff/pending`. The synthesized
+netlist is about five times the planned size.
 
 ## Targets and measured results
 
@@ -45,39 +43,38 @@ commit 096f51d) and the flow of commit 2a170de, not from the frozen RTL.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Resident rate, pixels per 1000 cycles | at least 500 | 548 | f2d6965, signoff bench |
-| Mean probe count of that run, x100 | 380 to 400 | 390 | f2d6965, signoff bench |
-| Frame rate, pixels per 1000 cycles (fills included) | reported | 506 | f2d6965, signoff bench |
-| Bench runs on RTL | all pass | 12 of 12 | f2d6965, signoff bench |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 16 of 20, survivors listed in `doc/verification.rst` | f2d6965, signoff mutants |
-| RTL coverage, lines / branches | 90% / 90% | 99.4% / 99.9% (`scripts/coverage.py`) | f2d6965 |
-| Netlist matches the RTL (signoff rtl) | pass | pass on the synthesized netlist; 64 of 84,492 points rest on random cycles | 5805a9b, signoff rtl |
-| Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 244,371 | 5805a9b, R11 |
+| Resident rate, pixels per 1000 cycles | at least 500 | 548 | 2776bc1, R11 signoff bench |
+| Mean probe count of that run, x100 | 380 to 400 | 390 | 2776bc1, R11 signoff bench |
+| Frame rate, pixels per 1000 cycles (fills included) | reported | 506 | 2776bc1, R11 signoff bench |
+| Bench runs on RTL | all pass | 16 of 16 items | 2776bc1, R11 signoff bench |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 16 of 20, survivors listed in `doc/verification.rst` | 2776bc1, R11 signoff mutants |
+| RTL coverage, lines / branches | 90% / 90% | 99.4% / 99.9% (`scripts/coverage.py`); signoff coverage passes | f2d6965; 2776bc1, R11 signoff coverage |
+| Netlist matches the RTL (signoff rtl) | pass | pass on the final netlist; 68 of 84,493 points rest on random cycles | 2776bc1, R11 signoff rtl |
+| Equivalence, gate-level bench, structure, grid, placement | pass | pass (gate-level bench 24 of 24) | 2776bc1, R11 signoff |
+| Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 244,371; 222,270 without buffers and ties in the final netlist | 5805a9b; 2776bc1, R11 signoff size |
 | Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -41 ps, TNS -1.04 ns | 5805a9b, R11 |
-| Setup WNS at SS, func_aged, after the clock tree stage | 0 | -103 ps, TNS -11.2 ns, hold -43.5 ps at FF (estimates) | 5805a9b, R11 |
-| Setup WNS at SS, func_aged, global-route estimate | 0 | -64.7 ps, TNS -6.3 ns after the stage's repairs (-103.9 ps before them) | 88cd91e, R11 |
-| Hold WNS, global-route estimate | 0 | 15.1 ps at SS, -10.3 ps at FF (one endpoint) | 88cd91e, R11 |
-| Setup WNS at SS, func_aged, routed and extracted | 0 | -266 ps, 1,964 endpoints (signoff slack) | R07's layout, signoff |
-| Hold WNS, routed and extracted | 0 | -22 ps at FF in func_aged, -87 ps in shift (signoff slack) | R07's layout, signoff |
-| SLVT share of instances | at most 32% | 6.8% placed, 9.9% after global route | 5805a9b, 88cd91e, R11 |
-| Utilization of the L | 54% | 53.7% placed (`scripts/check_floorplan.py`) | 5805a9b, R11 |
-| Scan chains | 12, balanced within one flop | 12 of 2,309 or 2,310 flops, one lockup latch | 5805a9b, R11 |
-| Clock skew | 80 ps | 27.2 ps `clk`, 59.8 ps `pclk` at SS, tree estimate; 66.1 ps routed on R07 (`scripts/check_clock_tree.py`) | 5805a9b, R11; 2a170de, R07 |
-| Clock slew | 50 ps at every tree pin | 45.6 ps tree estimate; 67.0 ps routed at SS on R07, 133 pins over (`scripts/check_clock_tree.py`) | 5805a9b, R11; 2a170de, R07 |
-| Data slew | 100 ps | 13,423 pins over, worst 466 ps (flow's final report) | 2a170de, R07 |
-| Routing | no violation, no overflow | 0 router violations, 0 overflow, 0 antenna violations; signoff routing passes | 2a170de, R07 |
-| Signals on M1 to M7, power on M8 and M9 | | routed so; 8 leaf clock nets above M5, 45 trunk nets with short M5 pieces | 2a170de, R07 |
-| LVS, equivalence, gate-level bench, grid, macros, placement, parasitics, corners, power, sdc, constrained, exceptions, clocks | pass | pass | R07's layout, signoff (checkout of e2998a7, R05's RTL) |
-| Structure, crossings | pass | pass | R09's placed netlist, signoff, config of b26345d |
-| Static IR drop per rail | 2.5% | 1.56% VDD, 2.00% VSS with the former 1.6 um M8 straps | R07's layout, signoff ir |
-| Power (workload, SS, func) | reported | 124.3 mW, of which clock trees 22.7, macros 45.8 | R07's layout, signoff power |
+| Setup WNS at SS, func_aged, global-route estimate | 0 | -99.6 ps, TNS -7.0 ns after the stage's repairs | 2776bc1, R11 |
+| Setup WNS at SS, func_aged, routed and extracted | 0 | -76.4 ps (flow TNS -2.0 ns after 3,541 threshold swaps); -28.7 ps in func | 2776bc1, R11 signoff timing reports |
+| Hold WNS, routed and extracted | 0 | 0.1 ps at FF in func_aged; -39.9 ps in shift, six paths at each corner | 2776bc1, R11 signoff timing reports |
+| SLVT share of instances | at most 32% | 11.0% of the final layout | 2776bc1, R11 |
+| Utilization of the L | 54% | 58.8% on the final layout, fillers and decaps aside (`scripts/check_floorplan.py`) | 667534e, R11 |
+| Scan chains | 12, balanced within one flop | 12 of 2,309 or 2,310 flops, one lockup latch; shift simulation passes on the final netlist | 2776bc1, R11 |
+| Clock skew | 80 ps | 34.8 ps worst, every corner and mode (`scripts/check_clock_tree.py`) | 2776bc1, R11 |
+| Clock slew | 50 ps at every tree pin | 45.2 ps worst, every corner and mode (`scripts/check_clock_tree.py`) | 2776bc1, R11 |
+| Data slew | 100 ps | 651 pins over at SS, worst 255 ps (signoff timing reports) | 2776bc1, R11 |
+| Routing | no violation, no overflow | 0 overflow, 0 router violations, 0 antenna violations (flow) | 2776bc1, R11 |
+| Signals on M1 to M7, power on M8 and M9 | | routed so; 27 leaf clock nets with wire on M6, 358 trunk nets with wire below M6 (`scripts/check_clock_tree.py`) | 2776bc1, R11 |
+| LVS, macros, parasitics, corners, power, sdc, constrained, exceptions, clocks | pass | pass on R07's layout; not reported for R11 | R07's layout, signoff (checkout of e2998a7, R05's RTL) |
+| Crossings | pass | pass on R09's placed netlist; not reported for R11 | R09, signoff, config of b26345d |
+| Static IR drop per rail | 2.5% | 1.56% VDD, 2.00% VSS with the former 1.6 um M8 straps; not reported for R11 | R07's layout, signoff ir |
+| Power (workload, SS, func) | reported | 124.3 mW, of which clock trees 22.7, macros 45.8; not reported for R11 | R07's layout, signoff power |
 | DRC | no class of error beyond a stock block's | 324 M6.W.2 and 51 V7.M7.EN.1 at the M5 to M8 via stacks on R07; none in either rule on the new grid streamed alone | R07's layout; ad56283, grid only |
 
-Also measured: the four-state reset check passes (f2d6965),
-`scripts/check_floorplan.py --chains 12` passes on R11's placed DEF,
-signoff's early checks passed on R09's stitched database (CI runs them on
-every landing), and the scan shift simulation passed on R09's stitched
-netlist. It has not been run on R11.
+Also measured: the four-state reset check passes (2776bc1, R11),
+`scripts/check_floorplan.py --chains 12` passes on R11's final DEF
+(667534e), signoff's early checks pass on the stitched database (CI runs
+them on every landing), and the scan shift simulation passes on R11's
+stitched and final netlists (2776bc1).
 
 The timing is flat: the block is one level, so no hierarchy script is
 needed.
@@ -94,8 +91,8 @@ kit that the flow installs.
 | `make test` | the test command: model tests, lock, design, bench and mutants, coverage, the four-state reset check, and the flow through scan stitching with its checks |
 | `make synth` | ORFS synthesis into `build/flow/rtl/` |
 | `make place` | the project's stages through detailed placement |
-| `make global-route`, `make final`, `make gds`, `make views` | clock trees, routing, final reports, GDS and views (whole on R05's placement in R07) |
-| `make signoff` | the sign-off run and the project's own checks on the final layout (run in parts on R07, never whole) |
+| `make global-route`, `make final`, `make gds`, `make views` | clock trees, routing, threshold swaps, final reports, GDS and views (whole in R11) |
+| `make signoff` | the sign-off run and the project's own checks on the final layout (`SIGNOFF_FLAGS` passes -j or --record; its commands ran on R11, where the sign-off run was stopped unfinished) |
 | `make scan-shift` | random bits through every chain of the stitched netlist (Icarus) |
 | `python3 scripts/coverage.py` | RTL line and branch coverage over every bench run |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` |
