@@ -193,10 +193,10 @@ Sign-off
 
 ``signoff run`` was started on the final layout with ``-j 12 --record``,
 and the project's own checks beside it, with the commands of ``make
-signoff``. The checks that finished before the session had to end gave the
-results below, and the routing, LVS, power, IR drop, timing, crossings and
-record checks had not reported. The timing check's own reports were read
-from its folder.
+signoff``. The checks that reported before the run was stopped gave the
+results below. The routing, macros, LVS, IR drop, clocks, sdc,
+constrained, exceptions, crossings, goals and record checks had not
+reported, so the run gives no verdict.
 
 ============ ========= ==================================================
 Check        Result    Figure
@@ -212,19 +212,26 @@ equiv        pass
 gatesim      pass      24 of 24
 rtl          pass      68 of 84,493 points rest on random cycles
 placement    pass
-drc          open      see below
+parasitics   pass
+corners      pass
+power        pass
+electrical   open      650 pins over 100 ps at SS, 127 at TT, 56 at FF
+slack        open      see below
+drc          open      see below; passes on the GDS of commit f4c2d6c
 ============ ========= ==================================================
 
-The timing reports give a worst setup slack of -76.4 ps at SS in
-``func_aged`` and -28.7 ps in ``func``, on the same paths as the flow's
-own. Hold is met in both functional modes, with 0.1 ps left at FF in
-``func_aged``. In ``shift`` six paths miss hold at each corner. The worst
-(-39.9 ps at SS and FF) runs from ``scan_in[0]`` to the output stage of
-the core reset's synchronizer in ``pclk``, the first flop of its chain,
-and five (-13.5 to -21.6 ps at SS) from the register file's descriptors to
-their active copies, which cross from ``pclk`` to ``clk``. The flow repairs
-hold with the functional constraints only. 651 pins exceed the data slew
-limit at SS, 128 at TT and 57 at FF.
+Sign-off's slack check gives a worst setup slack of -76.4 ps at SS in
+``func_aged``, with 101 of 56,303 endpoints missing by 2.02 ns in all, and
+-28.7 ps in ``func`` (17 endpoints, 0.17 ns), on the same paths as the
+flow's own. Hold is met in both functional modes, with 0.1 ps left at FF
+in ``func_aged``. In ``shift`` hold is missed at 330 endpoints at SS, 911
+at TT and 1,869 at FF (22.9 ns in all at FF), at worst by 39.9 ps from
+``scan_in[0]`` to the first flop of its chain, the output stage of the core
+reset's synchronizer in ``pclk``. The flow repairs hold with the functional
+constraints only, in which the scan enable is held at 0. The report's
+listed paths also show the register file's descriptors missing hold into
+their active copies, which cross from ``pclk`` to ``clk``. 650 pins exceed
+the data slew limit at SS, 127 at TT and 56 at FF.
 
 DRC found 82,241 V1.M2.EN.2 markers in the 203 windows it drew, with
 smaller counts in M2.S.6, M3.S.6, V1.S.3 and M4.S.2, and 41 wire pieces of
@@ -236,7 +243,11 @@ in ``5_3_eco.odb``. The threshold swap stage had extracted parasitics in
 the session that then wrote the database, and extraction orders every
 wire again without its patches. Extraction now runs in a session of its
 own (``extract.tcl``, commit f4c2d6c). Run from the same routed database,
-the stage kept the patches and gave the same slack figures.
+the stage kept the patches and gave the same slack figures, and the final
+report the same slack at every corner. Sign-off's DRC alone
+(``--only drc``) then passed on the new GDS: no missing wire, and no
+marker outside the 15 rules that stock blocks break too, in the 203
+windows it drew.
 
 The project's own checks on the final layout gave these results.
 ``scripts/check_clock_tree.py`` reads a worst clock slew of 45.2 ps

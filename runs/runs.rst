@@ -24,7 +24,7 @@ R07   2a170de   GDS, views, sign-off  -266       -85        -22.2  0          0 
 R08   f8fa9c3   setup repair, stopped -353       n/r        n/r    n/r        n/r   36,388
 R09   8f3ab3b   detailed placement    -31        -0.24      n/r    n/r        n/r   36,345
 R10   6e6b6ab   global route          -87        -18.8      -46.3  0          n/r   36,345
-R11   2776bc1   GDS, views, sign-off  -76.4      -2.0       -39.9  0          open  36,269
+R11   2776bc1   GDS, views, sign-off  -76.4      -2.0       -39.9  0          0     36,269
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
 R02a uses the platform's adder map and R02b and R03 do not. R03 is the
@@ -42,9 +42,9 @@ and global route of commits ad56283 and 6e6b6ab, with R09's power grid;
 its figures are the routed estimate before the repairs of that stage.
 R11 is the final run of the frozen RTL (commit 5805a9b) by ``make final gds
 views``, with the flow of commit 6e6b6ab to the clock trees and that of
-commit 2776bc1 from global route on. Its WNS and hold come from sign-off's
-timing reports on the final layout, hold being the worst of every mode
-(``shift``; 0.1 ps at FF in ``func_aged``), and its TNS from the flow's
-extracted timing. Its DRC is open, since the GDS lost the router's patches
-in the threshold swap stage (see its record). The areas are those of
-synthesis, macros included.
+commit 2776bc1 from global route on. Its figures come from sign-off's slack
+check on the final layout, hold being the worst of every mode (``shift``;
+0.1 ps at FF in ``func_aged``). Its DRC count is sign-off's on the GDS
+rebuilt after the threshold swap stage was fixed (commit f4c2d6c), since
+the first GDS had lost the router's patches (see its record). The areas are
+those of synthesis, macros included.

@@ -24,13 +24,14 @@ The block is **not signed off**. The RTL is frozen at commit 5805a9b: from
 there on, an RTL change needs a reason from a report, a review or a failing
 test. The final run of the frozen RTL (R11) has reached the GDS and the
 views. On its final layout sign-off's timing reads -76.4 ps of setup at SS
-in `func_aged`, hold is met in both functional modes, and six paths miss
-hold in `shift` by up to 39.9 ps. 651 pins exceed the data slew limit at
-SS. The GDS of that run lost the router's patch rectangles in the threshold
-swap stage, and sign-off's DRC flags the stacked vias that they should
-have covered. The stage has been fixed and rerun from the same routed
-database. A whole `signoff run` of R11 was started but stopped before its
-routing, LVS, power, IR drop, timing, crossings and record checks had
+in `func_aged` (101 endpoints), hold is met in both functional modes, and
+hold is missed in `shift` at up to 1,869 endpoints, by 39.9 ps at worst.
+650 pins exceed the data slew limit at SS. The first GDS of that run lost
+the router's patch rectangles in the threshold swap stage, and sign-off's
+DRC flagged the stacked vias that they should have covered. With the stage
+fixed and rerun from the same routed database, the GDS passes sign-off's
+DRC. A whole `signoff run` of R11 was started but stopped before its
+routing, LVS, IR drop, clock, constraint, crossings and record checks had
 reported. The misses are listed in `signoff/pending`. The synthesized
 netlist is about five times the planned size.
 
@@ -50,25 +51,25 @@ commit 096f51d) and the flow of commit 2a170de, not from the frozen RTL.
 | Mutants caught, all / control | 85% / 70% | 30 of 30 / 16 of 20, survivors listed in `doc/verification.rst` | 2776bc1, R11 signoff mutants |
 | RTL coverage, lines / branches | 90% / 90% | 99.4% / 99.9% (`scripts/coverage.py`); signoff coverage passes | f2d6965; 2776bc1, R11 signoff coverage |
 | Netlist matches the RTL (signoff rtl) | pass | pass on the final netlist; 68 of 84,493 points rest on random cycles | 2776bc1, R11 signoff rtl |
-| Equivalence, gate-level bench, structure, grid, placement | pass | pass (gate-level bench 24 of 24) | 2776bc1, R11 signoff |
+| Equivalence, gate-level bench, structure, grid, placement, parasitics, corners, power | pass | pass (gate-level bench 24 of 24) | 2776bc1, R11 signoff |
 | Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 244,371; 222,270 without buffers and ties in the final netlist | 5805a9b; 2776bc1, R11 signoff size |
 | Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -41 ps, TNS -1.04 ns | 5805a9b, R11 |
 | Setup WNS at SS, func_aged, global-route estimate | 0 | -99.6 ps, TNS -7.0 ns after the stage's repairs | 2776bc1, R11 |
-| Setup WNS at SS, func_aged, routed and extracted | 0 | -76.4 ps (flow TNS -2.0 ns after 3,541 threshold swaps); -28.7 ps in func | 2776bc1, R11 signoff timing reports |
-| Hold WNS, routed and extracted | 0 | 0.1 ps at FF in func_aged; -39.9 ps in shift, six paths at each corner | 2776bc1, R11 signoff timing reports |
+| Setup WNS at SS, func_aged, routed and extracted | 0 | -76.4 ps, 101 endpoints, TNS -2.02 ns (after 3,541 threshold swaps); -28.7 ps in func, 17 endpoints | 2776bc1, R11 signoff slack |
+| Hold WNS, routed and extracted | 0 | 0.1 ps at FF in func_aged; -39.9 ps in shift, 330 endpoints at SS, 1,869 at FF | 2776bc1, R11 signoff slack |
 | SLVT share of instances | at most 32% | 11.0% of the final layout | 2776bc1, R11 |
 | Utilization of the L | 54% | 58.8% on the final layout, fillers and decaps aside (`scripts/check_floorplan.py`) | 667534e, R11 |
 | Scan chains | 12, balanced within one flop | 12 of 2,309 or 2,310 flops, one lockup latch; shift simulation passes on the final netlist | 2776bc1, R11 |
 | Clock skew | 80 ps | 34.8 ps worst, every corner and mode (`scripts/check_clock_tree.py`) | 2776bc1, R11 |
 | Clock slew | 50 ps at every tree pin | 45.2 ps worst, every corner and mode (`scripts/check_clock_tree.py`) | 2776bc1, R11 |
-| Data slew | 100 ps | 651 pins over at SS, worst 255 ps (signoff timing reports) | 2776bc1, R11 |
+| Data slew | 100 ps | 650 pins over at SS, 127 at TT, 56 at FF, worst 255 ps; no capacitance miss | 2776bc1, R11 signoff electrical |
 | Routing | no violation, no overflow | 0 overflow, 0 router violations, 0 antenna violations (flow) | 2776bc1, R11 |
 | Signals on M1 to M7, power on M8 and M9 | | routed so; 27 leaf clock nets with wire on M6, 358 trunk nets with wire below M6 (`scripts/check_clock_tree.py`) | 2776bc1, R11 |
-| LVS, macros, parasitics, corners, power, sdc, constrained, exceptions, clocks | pass | pass on R07's layout; not reported for R11 | R07's layout, signoff (checkout of e2998a7, R05's RTL) |
+| LVS, macros, sdc, constrained, exceptions, clocks | pass | pass on R07's layout; not reported for R11 | R07's layout, signoff (checkout of e2998a7, R05's RTL) |
 | Crossings | pass | pass on R09's placed netlist; not reported for R11 | R09, signoff, config of b26345d |
 | Static IR drop per rail | 2.5% | 1.56% VDD, 2.00% VSS with the former 1.6 um M8 straps; not reported for R11 | R07's layout, signoff ir |
-| Power (workload, SS, func) | reported | 124.3 mW, of which clock trees 22.7, macros 45.8; not reported for R11 | R07's layout, signoff power |
-| DRC | no class of error beyond a stock block's | 324 M6.W.2 and 51 V7.M7.EN.1 at the M5 to M8 via stacks on R07; none in either rule on the new grid streamed alone | R07's layout; ad56283, grid only |
+| Power (workload, SS, func) | reported | 124.3 mW, of which clock trees 22.7, macros 45.8; R11's power check passed, its figure not yet read | R07's layout, signoff power |
+| DRC | no class of error beyond a stock block's | pass on the final GDS rebuilt after the swap stage fix, in the 203 of 1,014 windows drawn (signoff drc); the first R11 GDS, without the router's patches, had 82,241 V1.M2.EN.2 markers | f4c2d6c, R11 signoff drc |
 
 Also measured: the four-state reset check passes (2776bc1, R11),
 `scripts/check_floorplan.py --chains 12` passes on R11's final DEF
