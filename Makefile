@@ -123,7 +123,7 @@ endef
 $(eval $(call route_stage,4_1_cts,cts,$(FLOW_DIR)/3_4_detail_place.odb,$(TIMED)))
 $(eval $(call route_stage,5_1_grt_route,global_route,$(FLOW_DIR)/4_1_cts.odb,$(TIMED) flow/clock_nets.tcl))
 GRT_SESSION := flow/grt_session.tcl flow/clock_nets.tcl flow/slack_summary.tcl
-$(eval $(call route_stage,5_1_grt_setup,grt_repair,$(FLOW_DIR)/5_1_grt_route.odb,$(TIMED) $(GRT_SESSION)))
+$(eval $(call route_stage,5_1_grt_setup,grt_repair,$(FLOW_DIR)/5_1_grt_route.odb,$(TIMED) $(GRT_SESSION) flow/useful_skew.tcl))
 $(eval $(call route_stage,5_1_grt,grt_hold,$(FLOW_DIR)/5_1_grt_setup.odb,$(TIMED) $(GRT_SESSION)))
 $(eval $(call route_stage,5_2_route,detail_route,$(FLOW_DIR)/5_1_grt.odb,,$(DRT_CORES)))
 

@@ -298,7 +298,27 @@ reads them back in a new session, because R10's slew repair made no
 progress in 47 minutes right after the route in the same session. Read
 back, the same repair took 14 minutes on R11's routes. It repairs slew and
 setup, then once legalizes the moved cells and routes their nets again,
-and writes the routes out once more. ``grt_hold.tcl`` reads them back and
+and writes the routes out once more.
+
+The setup repair runs without buffer removal, because removing a buffer
+joins the nets that the slew repair had split. On R11's global routes the
+setup repair with removal left 608 pins over the slew limit, which became
+most of the 650 slew misses of its final layout. On R14's routes it ended
+at -133.5 ps (TNS -3.87 ns) at SS in ``func_aged`` with removal and at
+-92.5 ps (TNS -7.61 ns) without it. ``useful_skew.tcl`` then gives a later
+clock to every register that misses setup, or meets it by less than 10 ps,
+while its outputs keep at least 20 ps of slack after the delay. A
+``BUFx2_ASAP7_75t_R`` is placed between its leaf net and its clock pin, and
+a second one in series in a later round, in up to three rounds. No pin is
+delayed beyond 65 ps past the clock's earliest sink, which keeps the skew
+under 80 ps. Registers on a path to or from a port are held to 20 ps past
+the mean arrival, since sign-off holds them within 30 ps of it. On R14's
+routes 1,297 buffers in three rounds took the TNS from -7.61 to -0.65 ns.
+The worst endpoint, lane 1's ``probe_last``, had no room at its output and
+stayed at -92.5 ps. The clock delay buffers are legalized and routed, and a
+second slew repair follows.
+
+``grt_hold.tcl`` reads the routes back and
 repairs hold in a session of its own. With a legalization and incremental
 route after each repair, R11's hold repair placed fewer than 100 buffers a
 minute, and stack samples showed each of its updates running the router's

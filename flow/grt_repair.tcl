@@ -17,14 +17,30 @@ set start [clock seconds]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 slack_summary $slack_file "design repair"
 
-repair_timing -setup -setup_margin $setup_margin -max_passes $tree_repair_passes -verbose
+# Buffer removal is left out of the setup repair, since it undoes the
+# slew repair. On R11's global routes the setup repair left 608 pins over
+# the slew limit, and a second design repair afterwards cost 20 ps of
+# setup.
+repair_timing -setup -setup_margin $setup_margin -max_passes $tree_repair_passes \
+  -skip_buffer_removal -verbose
 slack_summary $slack_file "setup repair"
+
+source [file dirname [info script]]/useful_skew.tcl
+set skew_buffers [useful_skew $reports/useful_skew.txt]
+slack_summary $slack_file "useful skew"
+
+# The clock delay buffers are legalized and routed before the second
+# design repair, which otherwise stops with EST-0104 on their nets.
+reroute_moved $reports/congestion_skew.rpt
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+slack_summary $slack_file "second design repair"
 
 reroute_moved $reports/congestion_setup.rpt
 slack_summary $slack_file "legalized"
 
 set report [open $reports/grt_setup.txt w]
 puts $report [format "%-36s %8d s" "design and setup repair run time" [expr {[clock seconds] - $start}]]
+puts $report [format "%-36s %8d" "clock delay buffers" $skew_buffers]
 close $report
 
 # Hold repair follows in a session of its own. After slew and setup

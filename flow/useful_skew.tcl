@@ -1,0 +1,137 @@
+# ------------------------------------------------------------------
+# useful_skew.tcl
+# Later clocks for registers that miss setup
+# ------------------------------------------------------------------
+
+# A register that misses setup, or meets it by less than skew_margin,
+# while its outputs have slack to spare gets its clock later: a buffer
+# between its leaf net and its clock pin, and another in series in a later
+# round. skew_step is about one buffer's delay at SS. The delayed pin stays within
+# skew_budget of the clock's earliest sink, so the tree's skew stays under
+# its limit. Sign-off holds the registers on port paths within 30 ps of the
+# mean arrival, so those may move up to port_budget past the mean only.
+set skew_buffer     BUFx2_ASAP7_75t_R
+set skew_margin     10
+set skew_step       15
+set skew_out_guard  20
+set skew_budget     65
+set port_budget     20
+set skew_rounds     3
+set skew_paths      2000
+
+proc register_clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# The scan enable is a constant in every mode, so its port does not count.
+proc on_port_path {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {CLK SE}} continue
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[get_property $start is_port]} {
+        return 1
+      }
+    }
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      if {[get_property $end is_port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc output_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc add_clock_delay {iterm name} {
+  global block skew_buffer
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $skew_buffer] $name]
+  set net  [$iterm getNet]
+  set out  [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $out
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  lassign [$iterm getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Latencies are those of the slow corner. The failing endpoints are read
+# in full before any change, since a netlist edit frees the path ends.
+proc useful_skew {report} {
+  global skew_margin skew_step skew_out_guard skew_budget port_budget skew_rounds skew_paths
+  set handle  [open $report w]
+  set delayed {}
+  set at_port {}
+  set index   0
+  for {set round 1} {$round <= $skew_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    lassign [::clock_arrival::measure clk] name latencies means
+    set mean     [expr {[dict get $means slow] * 1e12}]
+    set earliest 1e9
+    dict for {pin corners} $latencies {
+      set earliest [expr {min($earliest, [dict get $corners slow] * 1e12)}]
+    }
+
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $skew_margin \
+                        -group_path_count $skew_paths -endpoint_path_count 1] {
+      lappend ends [get_property $path_end endpoint] [get_property $path_end slack]
+    }
+
+    set chosen {}
+    foreach {pin slack} $ends {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set clock_pin [register_clock_pin $cell]
+      if {$clock_pin eq "" || ![dict exists $latencies $clock_pin] ||
+          [dict exists $chosen $name]} continue
+
+      set latency [expr {[dict get $latencies $clock_pin slow] * 1e12}]
+      set ceiling [expr {$earliest + $skew_budget}]
+      if {![dict exists $at_port $name]} {
+        dict set at_port $name [on_port_path $cell]
+      }
+      if {[dict get $at_port $name]} {
+        set ceiling [expr {min($ceiling, $mean + $port_budget)}]
+      }
+      set room [expr {min([output_slack $cell] - $skew_out_guard, $ceiling - $latency)}]
+      puts $handle [format "round %d  %-48s slack %7.1f  latency %6.1f  room %6.1f" \
+                      $round $name $slack $latency $room]
+      if {$room >= $skew_step} {
+        dict set chosen $name [sta::sta_to_db_pin $clock_pin]
+      }
+    }
+
+    # Timing is read for every register before the first edit, since
+    # each edit makes the next query time the design again.
+    dict for {name iterm} $chosen {
+      add_clock_delay $iterm clkbuf_skew_$index
+      dict incr delayed $name
+      incr index
+    }
+    set moves [dict size $chosen]
+    puts $handle "round $round: $moves clock delays"
+    if {!$moves} break
+  }
+  close $handle
+  return $index
+}
