@@ -104,11 +104,12 @@ place:        $(FLOW_DIR)/3_4_detail_place.odb
 # Clock trees, routing and finishing
 # ------------------------------------------------------------------
 
-# These stages run at eight threads and detailed routing at twelve, and
+# These stages run at eight threads and detailed routing at fourteen, and
 # each repeats exactly at its count. At eight threads, R07's detailed
-# routing took 94 minutes and peaked at 33 GB.
+# routing took 94 minutes and peaked at 33 GB, and at twelve R13's took 99
+# minutes and peaked at 35.4 GB.
 ROUTE_CORES    := 8
-DRT_CORES      := 12
+DRT_CORES      := 14
 OPENROAD_ROUTE := BUILD_DIR=$(FLOW_DIR) openroad -no_init -exit -threads
 
 # route_stage NAME, SCRIPT, INPUT, MORE INPUTS, THREADS
@@ -123,8 +124,9 @@ endef
 $(eval $(call route_stage,4_1_cts,cts,$(FLOW_DIR)/3_4_detail_place.odb,$(TIMED)))
 $(eval $(call route_stage,5_1_grt_route,global_route,$(FLOW_DIR)/4_1_cts.odb,$(TIMED) flow/clock_nets.tcl))
 GRT_SESSION := flow/grt_session.tcl flow/clock_nets.tcl flow/slack_summary.tcl
-$(eval $(call route_stage,5_1_grt_setup,grt_repair,$(FLOW_DIR)/5_1_grt_route.odb,$(TIMED) $(GRT_SESSION) flow/useful_skew.tcl))
-$(eval $(call route_stage,5_1_grt,grt_hold,$(FLOW_DIR)/5_1_grt_setup.odb,$(TIMED) $(GRT_SESSION)))
+$(eval $(call route_stage,5_1_grt_setup,grt_repair,$(FLOW_DIR)/5_1_grt_route.odb,$(TIMED) $(GRT_SESSION)))
+$(eval $(call route_stage,5_1_grt_skew,grt_skew,$(FLOW_DIR)/5_1_grt_setup.odb,$(TIMED) $(GRT_SESSION) flow/useful_skew.tcl))
+$(eval $(call route_stage,5_1_grt,grt_hold,$(FLOW_DIR)/5_1_grt_skew.odb,$(TIMED) $(GRT_SESSION)))
 $(eval $(call route_stage,5_2_route,detail_route,$(FLOW_DIR)/5_1_grt.odb,,$(DRT_CORES)))
 
 # The threshold swaps read parasitics that extract.tcl writes from a
@@ -143,7 +145,7 @@ $(eval $(call route_stage,6_final,report,$(FLOW_DIR)/5_4_fill.odb,$(TIMED)))
 # parasitics, and the database routed again in a session of its own. The
 # repair runs at six threads, which leave room for a sign-off run beside
 # it. The router takes as much memory as the main detailed route at any
-# thread count, so it runs at twelve on a quiet machine too. The stages
+# thread count, so it runs at fourteen on a quiet machine too. The stages
 # stay outside the chain to the final layout: the repair's incremental
 # global route sent changed nets along long detours on M2 and M3, and
 # R13's layout from them missed setup by 419 ps at SS.

@@ -38,6 +38,8 @@ Detailed placement          ``detail_place.tcl``  ``3_4_detail_place.odb`` and `
 Clock trees and repair      ``cts.tcl``           ``4_1_cts.odb``, ``reports/cts_tree.txt``
 Global route                ``global_route.tcl``  ``5_1_grt_route.odb`` and ``.segments``
 Slew and setup repair       ``grt_repair.tcl``    ``5_1_grt_setup.odb`` and ``.segments``
+Clock delays, slew repair   ``grt_skew.tcl``      ``5_1_grt_skew.odb`` and ``.segments``,
+                                                  ``reports/useful_skew.txt``
 Hold repair, leaf guides    ``grt_hold.tcl``      ``5_1_grt.odb``, ``reports/grt.txt``
 Detailed route              ``detail_route.tcl``  ``5_2_route.odb``
 Routed parasitics           ``extract.tcl``       ``5_3_eco_routed.spef``
@@ -59,7 +61,7 @@ includes the database before it, its script, ``flow/settings.tcl`` and, for
 the timed stages, the constraints. The Makefile keeps a hash of these inputs
 for every stage in ``build/flow/rtl/stamps/``, so a changed date alone
 rebuilds nothing. Logs are written to ``build/flow/rtl/logs/``. Every stage
-runs at eight threads, detailed routing at twelve and the repair on the
+runs at eight threads, detailed routing at fourteen and the repair on the
 routed database at six, because placement, repair and routing give
 repeatable results only at a fixed thread count.
 
@@ -305,7 +307,8 @@ joins the nets that the slew repair had split. On R11's global routes the
 setup repair with removal left 608 pins over the slew limit, which became
 most of the 650 slew misses of its final layout. On R14's routes it ended
 at -133.5 ps (TNS -3.87 ns) at SS in ``func_aged`` with removal and at
--92.5 ps (TNS -7.61 ns) without it. ``useful_skew.tcl`` then gives a later
+-92.5 ps (TNS -7.61 ns) without it. ``grt_skew.tcl`` then reads the
+routes back in a session of its own, and ``useful_skew.tcl`` gives a later
 clock to every register that misses setup, or meets it by less than 10 ps,
 while its outputs keep at least 20 ps of slack after the delay. A
 ``BUFx2_ASAP7_75t_R`` is placed between its leaf net and its clock pin, and
@@ -316,7 +319,9 @@ the mean arrival, since sign-off holds them within 30 ps of it. On R14's
 routes 1,297 buffers in three rounds took the TNS from -7.61 to -0.65 ns.
 The worst endpoint, lane 1's ``probe_last``, had no room at its output and
 stayed at -92.5 ps. The clock delay buffers are legalized and routed, and a
-second slew repair follows.
+second slew repair follows. In the setup stage's own session, the
+legalization after the clock delays crashed in the global router's
+callback (run R15), so the delays have a stage of their own.
 
 ``grt_hold.tcl`` reads the routes back and
 repairs hold in a session of its own. With a legalization and incremental

@@ -3,7 +3,7 @@
 # Hold repair, leaf clock guides and antennas on the global routes
 # ------------------------------------------------------------------
 
-set stage_input 5_1_grt_setup.odb
+set stage_input 5_1_grt_skew.odb
 source [file dirname [info script]]/grt_session.tcl
 
 slack_summary $slack_file "read back"

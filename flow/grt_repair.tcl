@@ -25,26 +25,17 @@ repair_timing -setup -setup_margin $setup_margin -max_passes $tree_repair_passes
   -skip_buffer_removal -verbose
 slack_summary $slack_file "setup repair"
 
-source [file dirname [info script]]/useful_skew.tcl
-set skew_buffers [useful_skew $reports/useful_skew.txt]
-slack_summary $slack_file "useful skew"
-
-# The clock delay buffers are legalized and routed before the second
-# design repair, which otherwise stops with EST-0104 on their nets.
-reroute_moved $reports/congestion_skew.rpt
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-slack_summary $slack_file "second design repair"
-
 reroute_moved $reports/congestion_setup.rpt
 slack_summary $slack_file "legalized"
 
 set report [open $reports/grt_setup.txt w]
 puts $report [format "%-36s %8d s" "design and setup repair run time" [expr {[clock seconds] - $start}]]
-puts $report [format "%-36s %8d" "clock delay buffers" $skew_buffers]
 close $report
 
-# Hold repair follows in a session of its own. After slew and setup
-# repair in the same session, R11's placed about 175 buffers a minute, and
-# in a fresh session about 550.
+# Clock delays and hold repair follow in sessions of their own. After slew
+# and setup repair in the same session, R11's hold repair placed about 175
+# buffers a minute, and in a fresh session about 550. With the clock delay
+# buffers added in this session, R15's legalization crashed in the global
+# router's callback (grt::GlobalRouter::addDirtyNet).
 write_db $build_dir/5_1_grt_setup.odb
 write_global_route_segments $build_dir/5_1_grt_setup.segments
