@@ -38,7 +38,7 @@ Detailed placement          ``detail_place.tcl``  ``3_4_detail_place.odb`` and `
 Clock trees and repair      ``cts.tcl``           ``4_1_cts.odb``, ``reports/cts_tree.txt``
 Global route                ``global_route.tcl``  ``5_1_grt_route.odb`` and ``.segments``
 Slew and setup repair       ``grt_repair.tcl``    ``5_1_grt_setup.odb`` and ``.segments``
-Clock delays, slew repair   ``grt_skew.tcl``      ``5_1_grt_skew.odb`` and ``.segments``,
+Slew repair, clock delays   ``grt_skew.tcl``      ``5_1_grt_skew.odb`` and ``.segments``,
                                                   ``reports/useful_skew.txt``
 Hold repair, leaf guides    ``grt_hold.tcl``      ``5_1_grt.odb``, ``reports/grt.txt``
 Detailed route              ``detail_route.tcl``  ``5_2_route.odb``
@@ -308,8 +308,9 @@ setup repair with removal left 608 pins over the slew limit, which became
 most of the 650 slew misses of its final layout. On R14's routes it ended
 at -133.5 ps (TNS -3.87 ns) at SS in ``func_aged`` with removal and at
 -92.5 ps (TNS -7.61 ns) without it. ``grt_skew.tcl`` then reads the
-routes back in a session of its own, and ``useful_skew.tcl`` gives a later
-clock to every register that misses setup, or meets it by less than 10 ps,
+routes back in a session of its own and first repairs the slew that the
+setup repair's resizing left. ``useful_skew.tcl`` then gives a later clock
+to every register that misses setup, or meets it by less than 10 ps,
 while its outputs keep at least 20 ps of slack after the delay. A
 ``BUFx2_ASAP7_75t_R`` is placed between its leaf net and its clock pin, and
 a second one in series in a later round, in up to three rounds. No pin is
@@ -318,10 +319,12 @@ under 80 ps. Registers on a path to or from a port are held to 20 ps past
 the mean arrival, since sign-off holds them within 30 ps of it. On R14's
 routes 1,297 buffers in three rounds took the TNS from -7.61 to -0.65 ns.
 The worst endpoint, lane 1's ``probe_last``, had no room at its output and
-stayed at -92.5 ps. The clock delay buffers are legalized and routed, and a
-second slew repair follows. In the setup stage's own session, the
-legalization after the clock delays crashed in the global router's
-callback (run R15), so the delays have a stage of their own.
+stayed at -92.5 ps. Each round's buffers are added inside an incremental
+global route, which legalizes them and routes their nets before the next
+round is timed. Added in the setup stage's session without it, they left
+the changed leaf nets without routes, and the legalization crashed in the
+global router's callback (run R15). A slew repair after an incremental
+global route stops with EST-0104, so that repair comes first.
 
 ``grt_hold.tcl`` reads the routes back and
 repairs hold in a session of its own. With a legalization and incremental

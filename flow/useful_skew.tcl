@@ -76,7 +76,7 @@ proc add_clock_delay {iterm name} {
 
 # Latencies are those of the slow corner. The failing endpoints are read
 # in full before any change, since a netlist edit frees the path ends.
-proc useful_skew {report} {
+proc useful_skew {report congestion} {
   global skew_margin skew_step skew_out_guard skew_budget port_budget skew_rounds skew_paths
   set handle  [open $report w]
   set delayed {}
@@ -117,17 +117,52 @@ proc useful_skew {report} {
       puts $handle [format "round %d  %-48s slack %7.1f  latency %6.1f  room %6.1f" \
                       $round $name $slack $latency $room]
       if {$room >= $skew_step} {
-        dict set chosen $name [sta::sta_to_db_pin $clock_pin]
+        dict set chosen $name [list [sta::sta_to_db_pin $clock_pin] $slack]
       }
     }
 
+    # Every leaf net of the tree keeps one register on its own clock, so
+    # that it stays a leaf net and none becomes a trunk net below M6. Where
+    # all of a net's registers were chosen, the one with the most slack
+    # stays. A second delay goes in series behind the first, beside it.
+    set by_net {}
+    dict for {name choice} $chosen {
+      dict lappend by_net [[lindex $choice 0] getNet] $name
+    }
+    dict for {net names} $by_net {
+      if {[string match clkbuf_skew_* [[[$net getFirstOutput] getInst] getName]]} continue
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [is_sink $iterm]} {
+          incr sinks
+        }
+      }
+      if {[llength $names] < $sinks} continue
+      set kept [lindex $names 0]
+      foreach name $names {
+        if {[lindex [dict get $chosen $name] 1] > [lindex [dict get $chosen $kept] 1]} {
+          set kept $name
+        }
+      }
+      dict unset chosen $kept
+    }
+
     # Timing is read for every register before the first edit, since
-    # each edit makes the next query time the design again.
-    dict for {name iterm} $chosen {
-      add_clock_delay $iterm clkbuf_skew_$index
+    # each edit makes the next query time the design again. The edits
+    # fall inside an incremental global route, so that the router routes
+    # the new nets and the leaf nets that lost a pin. Made before it, they
+    # left those nets without routes (EST-0026), and a later legalization
+    # crashed in the router's callback.
+    global_route -start_incremental
+    dict for {name choice} $chosen {
+      add_clock_delay [lindex $choice 0] clkbuf_skew_$index
       dict incr delayed $name
       incr index
     }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+    estimate_parasitics -global_routing
+    global_connect
     set moves [dict size $chosen]
     puts $handle "round $round: $moves clock delays"
     if {!$moves} break
