@@ -28,6 +28,7 @@ R11   2776bc1   GDS, views, sign-off  -76.4      -2.0       -39.9  0          0 
 R12   4b46a1e   post-route repair     -28.7 f    -0.20 f    +5.0   n/r        n/r   n/r
 R13   1199586   final report          -419.4     -99.0      -0.6   n/r        0     n/r
 R14   697b74c   global route          -142.0     -13.6      +14.1  0          n/r   36,269
+R15   13a6a9c   global route          -107.7     -5.06      +9.0   0          n/r   36,269
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
 R02a uses the platform's adder map and R02b and R03 do not. R03 is the
@@ -68,6 +69,9 @@ R14 took R11's netlist through the flow of commit 697b74c to the end of
 the hold stage at global route and was stopped in detailed routing. Its
 figures are the flow's estimate on the global routes, hold being the worst
 of SS and FF with the shift paths repaired too.
+
+R15 took R14's global routes through the setup, clock delay and hold
+stages of commit 13a6a9c. Its figures are read in the same way as R14's.
 
 ``runs/signoff.csv`` holds the main figures of R11's whole sign-off run,
 written by ``signoff run --record``. The record check of a later run

@@ -1,0 +1,87 @@
+.. ------------------------------------------------------------------
+.. r15_clock_delays.rst
+.. Setup repair without buffer removal and clock delays
+.. ------------------------------------------------------------------
+
+=====================================================
+R15 Setup repair without removal, and clock delays
+=====================================================
+
+R15 takes R14's global routes (``5_1_grt_route.odb``, the same netlist,
+placement and trees) through the setup, clock delay and hold stages of
+commit 13a6a9c, by ``make VARIANT=r15 global-route``. Its setup stage
+repairs without buffer removal, a new stage repairs slew once more and
+delays the clocks of failing registers (``grt_skew.tcl``), and the hold
+stage reads that stage's routes. The detailed route has not run yet.
+
+Setup stage
+===========
+
+The setup stage ran at eight threads and repeated the four-thread trial of
+R14's record to the figure up to the end of the setup repair. The
+legalization and incremental route of the repaired cells that follow then
+cost 15.1 ps and 5.9 ns of TNS, against 5.9 ps and 1.8 ns in R14.
+
+A first version added the clock delays in the same session. Its
+legalization crashed in the global router's callback.
+
+::
+
+   1# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+   2# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+   3# odb::dbInst::setOrient(odb::dbOrientType) in /usr/local/bin/openroad.bin
+
+The delays were moved to a stage of their own and tried on R14's setup
+database. With the buffers added before an incremental global route, the
+changed leaf nets kept no route to the new pins (EST-0026), and a slew
+repair after an incremental route stopped with EST-0104. In the stage as
+run here the slew repair comes first, and each round adds its buffers
+inside an incremental global route.
+
+Clock delay stage
+=================
+
+The second slew repair found 316 slew violations with the 20% margin,
+against 3,065 in the first. Three rounds then placed 1,343, 403 and 13
+clock delay buffers (``reports/useful_skew.txt``). The figures below are
+the flow's estimate on the global routes at SS in ``func_aged``
+(``reports/grt_slack.txt``).
+
+=============================== ====================== =====================
+Step                            R14                    R15
+=============================== ====================== =====================
+Setup repair                    -133.5 ps, -3.87 ns    -92.5 ps, -7.61 ns
+Legalized and routed            -139.4 ps, -5.66 ns    -107.6 ps, -13.5 ns
+Second slew repair              none                   -107.0 ps, -15.0 ns
+Clock delays                    none                   -107.4 ps, -1.76 ns
+End of the hold stage           -142.0 ps, -13.6 ns    -107.7 ps, -5.06 ns
+=============================== ====================== =====================
+
+Hold at SS went from -38.6 to -76.5 ps with the delays, and at FF from
+-41.3 to -53.9 ps. The worst endpoint, lane 1's ``probe_last``, kept its
+clock, since its output has too little slack.
+
+Hold stage
+==========
+
+The hold stage found 6,024 endpoints short of hold, against 5,289 in R14,
+and ran 51 minutes. It left hold at 36.7 ps at SS and 9.0 ps at FF, short
+of its 15 ps margin at FF.
+
+::
+
+   [INFO RSZ-0046] Found 6024 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 3214 hold buffers.
+
+For most of the repair the worst endpoint was lane 1's
+``probe_background`` at -31.1 ps. The clock delays do not yet look at the
+hold slack at a register's data input. 776 leaf nets had their guides
+lowered below M6, and none stayed above M5.
+
+Not run
+=======
+
+Detailed routing, extraction, the threshold swaps, fill, the final
+reports and sign-off have not run on R15. The incremental global routes of
+the stages wrote no congestion report, so their overflow was not read.

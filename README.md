@@ -39,12 +39,21 @@ A repair of slew and shift hold on the routed database (runs R12 and R13)
 made the layout worse. Routed again in full (R13), it missed setup at SS by
 419 ps, because the repair's incremental global route had sent the changed
 nets on long detours, so it stays outside the flow to the final layout.
-The flow at this commit differs from R11's in two stages that no full run
-has yet gone through. The power grid places ties beside every macro halo,
-and a probe with them on R11's layout read 0.94% on VDD and 2.24% on VSS
-(run R13). The hold repair at global route times the shift paths between
-the clocks. `make` therefore rebuilds from the power grid stage on, and
-the figures below remain those of R11's flow.
+
+The flow at this commit differs from R11's from the power grid on, and no
+run has yet gone through it to the GDS. The power grid places ties beside
+every macro halo, and a probe with them on R11's layout read 0.94% on VDD
+and 2.24% on VSS (run R13). The hold repair at global route times the
+shift paths between the clocks. The setup repair at global route no longer
+removes buffers, since that undid the slew repair and left most of R11's
+650 slew misses, and a new stage repairs slew once more and gives a later
+clock to registers that miss setup while their outputs have slack. R14 took
+the first two changes to the end of global route (-142.0 ps at SS in
+`func_aged`) and was stopped. R15 takes all of them from R14's global
+routes. At the end of global route its estimate reads -107.7 ps at SS
+(TNS -5.06 ns, against R14's -13.6 ns), with hold met (9.0 ps at FF). Its
+detailed route is the next step. The figures below remain those of R11's
+flow.
 
 ## Targets and measured results
 
@@ -65,7 +74,7 @@ commit 096f51d) and the flow of commit 2a170de, not from the frozen RTL.
 | Equivalence, gate-level bench, structure, grid, placement, parasitics, corners, power | pass | pass (gate-level bench 24 of 24) | 19d71b8, R11 whole sign-off |
 | Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 244,371; 222,270 without buffers and ties in the final netlist | 5805a9b; 19d71b8, R11 whole sign-off |
 | Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -41 ps, TNS -1.04 ns | 5805a9b, R11 |
-| Setup WNS at SS, func_aged, global-route estimate | 0 | -99.6 ps, TNS -7.0 ns after the stage's repairs | 2776bc1, R11 |
+| Setup WNS at SS, func_aged, global-route estimate | 0 | -99.6 ps, TNS -7.0 ns after the stage's repairs (R11); -107.7 ps, TNS -5.06 ns with the clock delay stage (R15) | 2776bc1, R11; 13a6a9c, R15 |
 | Setup WNS at SS, func_aged, routed and extracted | 0 | -76.4 ps, 101 endpoints, TNS -2.02 ns (after 3,541 threshold swaps); -28.7 ps in func, 17 endpoints | 19d71b8, R11 whole sign-off |
 | Hold WNS, routed and extracted | 0 | 0.1 ps at FF in func_aged; -39.9 ps in shift, 330 endpoints at SS, 1,869 at FF | 19d71b8, R11 whole sign-off |
 | SLVT share of instances | at most 32% | 11.0% of the final layout | 2776bc1, R11 |
