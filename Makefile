@@ -229,19 +229,32 @@ scan-shift: $(FLOW_DIR)/3_2_scan_stitch.odb
 	  || { tail -14 $(FLOW_DIR)/logs/scan_shift.log; exit 1; }
 	tail -1 $(FLOW_DIR)/logs/scan_shift.log
 
-# Sign-off of the final layout and the project's own checks. Every check
-# runs, and the target fails if any of them failed.
+# Sign-off of the final layout and the project's own checks. The own checks
+# read only the final layout and the RTL, so they run beside the sign-off
+# run, with four of the cores. Every check runs, and the target fails if any
+# of them failed.
+OWN_CHECKS    := build/own_checks
+SIGNOFF_CORES := 11
+
 .PHONY: signoff
 signoff: $(FLOW_DIR)/6_final.gds views
+	rm -rf $(OWN_CHECKS) && mkdir -p $(OWN_CHECKS)
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(VARIANT) $(SIGNOFF_FLAGS) || failed=1; \
 	python3 scripts/check_clock_tree.py --db $(FLOW_DIR)/6_final.odb --def $(FLOW_DIR)/6_final.def \
-	  --out build/check_clock_tree --threads $(ROUTE_CORES) || failed=1; \
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_final.def \
-	  --settings flow/settings.tcl --chains 12 || failed=1; \
-	python3 scripts/scan_shift.py --netlist $(FLOW_DIR)/6_final.v \
-	  --work $(FLOW_DIR)/scan_shift_final || failed=1; \
-	XCHECK_OUT=build/xcheck scripts/reset_xcheck.sh || failed=1; \
+	  --out build/check_clock_tree --threads 4 > $(OWN_CHECKS)/clock_tree.log 2>&1 & clock_tree=$$!; \
+	( status=0; \
+	  python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_final.def \
+	    --settings flow/settings.tcl --chains 12 > $(OWN_CHECKS)/floorplan.log 2>&1 || status=1; \
+	  python3 scripts/scan_shift.py --netlist $(FLOW_DIR)/6_final.v \
+	    --work $(FLOW_DIR)/scan_shift_final > $(OWN_CHECKS)/scan_shift.log 2>&1 || status=1; \
+	  XCHECK_OUT=build/xcheck scripts/reset_xcheck.sh > $(OWN_CHECKS)/xcheck.log 2>&1 || status=1; \
+	  exit $$status ) & others=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=1; \
+	wait $$clock_tree || failed=1; \
+	wait $$others || failed=1; \
+	for log in clock_tree floorplan scan_shift xcheck; do \
+	  echo "== $$log"; cat $(OWN_CHECKS)/$$log.log 2>/dev/null || { echo "no log"; failed=1; }; \
+	done; \
 	exit $$failed
 
 # ------------------------------------------------------------------

@@ -392,7 +392,10 @@ route, and the stages stay outside the chain.
 ``scripts/check_clock_tree.py`` (clock slew at every pin of both trees,
 skew, and tree layers, at each corner and mode), ``scripts/check_floorplan.py``,
 the scan shift simulation on the final netlist and the four-state reset
-check, and fails if any of them fails.
+check, and fails if any of them fails. The project's checks read only the
+final layout and the RTL, so they run beside ``signoff run`` on four of
+the cores, and ``signoff run`` gets the other eleven. Their logs are
+printed after it ends.
 
 3 Constraints
 =============
