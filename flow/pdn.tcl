@@ -47,6 +47,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
 # and the static drop peaked at such a row end beside the west output
 # buffer. A strap pair is placed just outside each west and east halo
 # edge whose nearest core strap is farther than edge_strap_reach.
+#
+# The edge that holds the macro's pins gets no pair. There the pair's via
+# stacks took the M3 and M4 tracks that the pin wires need, and detailed
+# routing of the packer channel did not converge (run R15).
 set block      [ord::get_db_block]
 set core_x0    [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set first_x    [expr {$core_x0 + $m5_strap_pitch / 2}]
@@ -57,15 +61,24 @@ foreach inst [$block getInsts] {
     continue
   }
   set box  [$inst getBBox]
+  set pin_edge none
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_box  [$iterm getBBox]
+      set pin_edge [expr {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax] ? "west" : "east"}]
+      break
+    }
+  }
+
   set west [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}]
   set east [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}]
   set core_west [expr {$first_x + floor(($west - $pair_width - $first_x) / $m5_strap_pitch) * $m5_strap_pitch}]
   set core_east [expr {$first_x + ceil(($east - $first_x) / $m5_strap_pitch) * $m5_strap_pitch}]
   set west_strap [expr {$west - $edge_strap_gap - $pair_width}]
-  if {$west - $core_west - $pair_width > $edge_strap_reach && $west_strap > $core_x0} {
+  if {$pin_edge ne "west" && $west - $core_west - $pair_width > $edge_strap_reach && $west_strap > $core_x0} {
     lappend edge_offsets [expr {$west_strap - $core_x0}]
   }
-  if {$core_east - $east > $edge_strap_reach} {
+  if {$pin_edge ne "east" && $core_east - $east > $edge_strap_reach} {
     lappend edge_offsets [expr {$east + $edge_strap_gap - $core_x0}]
   }
 }
