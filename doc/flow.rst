@@ -208,6 +208,13 @@ settings ``edge_strap_gap`` and ``edge_strap_reach``). With R11's placement
 and power, the grid rebuilt in this way read 0.94% on VDD and 2.24% on VSS,
 against 2.51% and 2.86% for the grid without these ties (run R13).
 
+The edge that holds a macro's pins gets no tie pair. In the packer channel
+both pin edges had one, and their via stacks from M2 to M5 at every rail
+took the M3 and M4 tracks that the 1,042 pin wires need, so the detailed
+route stopped converging with over 4,000 violations in the channel (run
+R15). The rows in the channel end 6.0 and 9.7 um from its core tie, and
+R11's drop, with no ties beside any halo, was within the limit there.
+
 The vias from M5 to M8 use a cut pitch of 0.078 um and those from M8 to M9
 one of 0.114 um, because pdngen's default arrays break the V6 spacing rule
 and the GDS check of V8. M8 and M9 are given the resistances of the

@@ -12,7 +12,8 @@ placement and trees) through the setup, clock delay and hold stages of
 commit 13a6a9c, by ``make VARIANT=r15 global-route``. Its setup stage
 repairs without buffer removal, a new stage repairs slew once more and
 delays the clocks of failing registers (``grt_skew.tcl``), and the hold
-stage reads that stage's routes. The detailed route has not run yet.
+stage reads that stage's routes. Its detailed route did not converge and
+was stopped.
 
 Setup stage
 ===========
@@ -79,9 +80,44 @@ For most of the repair the worst endpoint was lane 1's
 hold slack at a register's data input. 776 leaf nets had their guides
 lowered below M6, and none stayed above M5.
 
+Detailed route
+==============
+
+The detailed route of commit 05d09c3 (``make VARIANT=r15 final``, 14
+threads) was stopped in its seventh optimization pass, after 2 hours 55
+minutes, because it no longer converged. R11's route had 1,530 violations
+after its third pass and 15 after its eleventh.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 151039.
+   [INFO DRT-0199]   Number of violations = 33684.
+   [INFO DRT-0199]   Number of violations = 28631.
+   [INFO DRT-0199]   Number of violations = 6726.
+   [INFO DRT-0199]   Number of violations = 5151.
+   [INFO DRT-0199]   Number of violations = 4780.
+   [INFO DRT-0199]   Number of violations = 4492.
+
+Of the 4,780 violations in the report of the fifth pass, 4,357 lay in one
+window of 20 x 20 um at x 280 to 300 um and y 20 to 40 um, in the packer
+channel between the two output buffers, mostly end-of-line keep-out and
+shorts on M2 to M4. The cells in that window were nearly the same as in
+R11 (2,869 against 2,828, most of them the hold buffers of the buffers'
+inputs). The power grid was not. From commit f6b7ba4 on it places an M5
+strap pair just outside each halo edge whose nearest core strap is more
+than 2 um away, and both pin edges of the channel got one (x 283.2 and
+297.6 um), beside the core strap at 288.5 um. Their via stacks from M2 to
+M5 at every rail took the M3 and M4 tracks that the 1,042 pin wires of the
+channel need.
+
+Commit 64f0079 leaves the pair out on the edge that holds a macro's pins.
+The pairs on the other edges stay, among them the one at the west output
+buffer's west edge, where R11's drop peaked. Since the grid changed, the
+flow runs again from the power grid on (R16).
+
 Not run
 =======
 
-Detailed routing, extraction, the threshold swaps, fill, the final
-reports and sign-off have not run on R15. The incremental global routes of
-the stages wrote no congestion report, so their overflow was not read.
+Extraction, the threshold swaps, fill, the final reports and sign-off have
+not run on R15. The incremental global routes of the stages wrote no
+congestion report, so their overflow was not read.

@@ -28,7 +28,7 @@ R11   2776bc1   GDS, views, sign-off  -76.4      -2.0       -39.9  0          0 
 R12   4b46a1e   post-route repair     -28.7 f    -0.20 f    +5.0   n/r        n/r   n/r
 R13   1199586   final report          -419.4     -99.0      -0.6   n/r        0     n/r
 R14   697b74c   global route          -142.0     -13.6      +14.1  0          n/r   36,269
-R15   13a6a9c   global route          -107.7     -5.06      +9.0   0          n/r   36,269
+R15   13a6a9c   detailed route, stop  -107.7     -5.06      +9.0   0          4,492 36,269
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
 R02a uses the platform's adder map and R02b and R03 do not. R03 is the
@@ -72,6 +72,8 @@ of SS and FF with the shift paths repaired too.
 
 R15 took R14's global routes through the setup, clock delay and hold
 stages of commit 13a6a9c. Its figures are read in the same way as R14's.
+Its detailed route was stopped in the seventh pass with 4,492 violations,
+most of them in the packer channel, and the DRC column gives that count.
 
 ``runs/signoff.csv`` holds the main figures of R11's whole sign-off run,
 written by ``signoff run --record``. The record check of a later run

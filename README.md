@@ -41,19 +41,21 @@ made the layout worse. Routed again in full (R13), it missed setup at SS by
 nets on long detours, so it stays outside the flow to the final layout.
 
 The flow at this commit differs from R11's from the power grid on, and no
-run has yet gone through it to the GDS. The power grid places ties beside
-every macro halo, and a probe with them on R11's layout read 0.94% on VDD
-and 2.24% on VSS (run R13). The hold repair at global route times the
-shift paths between the clocks. The setup repair at global route no longer
-removes buffers, since that undid the slew repair and left most of R11's
-650 slew misses, and a new stage repairs slew once more and gives a later
-clock to registers that miss setup while their outputs have slack. R14 took
-the first two changes to the end of global route (-142.0 ps at SS in
-`func_aged`) and was stopped. R15 takes all of them from R14's global
-routes. At the end of global route its estimate reads -107.7 ps at SS
-(TNS -5.06 ns, against R14's -13.6 ns), with hold met (9.0 ps at FF). Its
-detailed route is the next step. The figures below remain those of R11's
-flow.
+run has yet gone through it to the GDS. The power grid places M5 straps
+beside the macro halos, except on a macro's pin edge, and a probe of the
+straps on R11's layout read 0.94% on VDD and 2.24% on VSS (run R13). The
+hold repair at global route times the shift paths between the clocks. The
+setup repair at global route no longer removes buffers, since that undid
+the slew repair and left most of R11's 650 slew misses, and a new stage
+repairs slew once more and gives a later clock to registers that miss
+setup while their outputs have slack. R15 took these stages to the end of
+global route, where the estimate read -107.7 ps at SS in `func_aged` (TNS
+-5.06 ns, against R11's -7.0 ns), with hold met (9.0 ps at FF). Its
+detailed route did not converge, with 4,492 violations left in the
+seventh pass, nearly all in the packer channel, where straps beside both
+pin edges took the pin wires' tracks. Those straps are now left out, and
+the flow runs again from the power grid on (R16). The figures below remain
+those of R11's flow.
 
 ## Targets and measured results
 
