@@ -274,11 +274,18 @@ line per chain.
 ``cts.tcl`` disconnects the SRAM clock pins, places a buffer beside the
 ``clk`` pin and the root buffer straight above it at 44% of the height,
 and puts a buffer beside every clock gate. Both trees are then built with
-a buffer every 20 um along the trunk and clusters of at most ten sinks, with
+a buffer every 40 um along the trunk and clusters of at most ten sinks, with
 their trunk nets estimated on M6 and M7. Each SRAM clock pin is hung on the
 register tree through a leaf buffer of its own. Nets whose clock slew
 exceeds the target (45 ps at the leaves, 48 ps on the trunk) get a stronger
 driver or new buffers.
+
+The insertion delay counts against setup through the derates, since about
+14% of the part of the tree that a launch and a capture register do not
+share is lost to OCV and aging. On R15's placement a buffer every 20 um
+gave a mean ``clk`` latency of 513.7 ps at SS, and every 40 um 420.0 ps,
+with the skew at 27.1 ps, the worst clock slew at 48.1 ps and setup with
+the tree built at -133.5 ps instead of -178.9 ps (R16's record).
 
 Two corrections follow the builder. The tree builder balances gated against
 ungated branches only coarsely, and on R09's netlist it left 68 ps of skew

@@ -139,7 +139,7 @@ set sram_buffer_offset     3.5
 set clock_cluster_size     10
 set clock_cluster_diameter 30
 set clock_branching        10
-set clock_buffer_distance  20
+set clock_buffer_distance  40
 set clock_wire_layers      {M6 M7}
 set clock_leaf_target      45
 set clock_trunk_target     48

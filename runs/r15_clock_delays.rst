@@ -39,6 +39,22 @@ repair after an incremental route stopped with EST-0104. In the stage as
 run here the slew repair comes first, and each round adds its buffers
 inside an incremental global route.
 
+A trial on R15's global routes, at six threads, locked every cell that
+kept its master through the repairs while the moved cells were legalized,
+so that only new and resized cells could move. The setup repair ended at
+the same -92.5 ps, and the legalization then cost more, not less.
+
+=================== ======================= =======================
+After legalization  All cells free (R15)    Unchanged cells locked
+=================== ======================= =======================
+WNS                 -107.6 ps               -118.7 ps
+TNS                 -13.5 ns                -13.1 ns
+=================== ======================= =======================
+
+The total displacement fell from 8,175 to 3,405 um, but the largest rose
+from 12.7 to 16.4 um. Which moves cost the worst path was not traced. The
+change was not kept.
+
 Clock delay stage
 =================
 
