@@ -52,10 +52,14 @@ setup while their outputs have slack. R15 took these stages to the end of
 global route, where the estimate read -107.7 ps at SS in `func_aged` (TNS
 -5.06 ns, against R11's -7.0 ns), with hold met (9.0 ps at FF). Its
 detailed route did not converge, with 4,492 violations left in the
-seventh pass, nearly all in the packer channel, where straps beside both
+seventh pass, most of them in the packer channel, where straps beside both
 pin edges took the pin wires' tracks. Those straps are now left out, and
-the flow runs again from the power grid on (R16). The figures below remain
-those of R11's flow.
+the clock trunk now has a buffer every 40 um instead of every 20 um. On
+R15's placement that cut the mean insertion delay of `clk` from 514 to
+420 ps at SS, and the worst setup path with the tree built from -178.9 to
+-133.5 ps, since the derates take about 14% of the unshared part of the
+tree. The flow runs again from the floorplan on with both changes (R16).
+The figures below remain those of R11's flow.
 
 ## Targets and measured results
 
