@@ -57,5 +57,6 @@ floorplan on.
 Not run
 =======
 
-At the time of this record R16 had not reached the clock trees. Its
-placement, trees, routes and sign-off are still to come.
+At the time of this record R16 had passed global placement and scan
+stitching and was in the repair after placement. Its placed timing, trees,
+routes and sign-off are still to come.
