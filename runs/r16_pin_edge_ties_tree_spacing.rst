@@ -48,11 +48,75 @@ estimate's rounding only, at the input of a trunk buffer. The trunk nets
 are routed with double spacing, which the estimate leaves out, and the
 final layout's clock slew is measured by ``scripts/check_clock_tree.py``.
 
-Run
-===
+Placement and trees
+===================
 
-The settings change restamped every stage, so R16 runs again from the
-floorplan on.
+The settings change restamped every stage, so R16 ran again from the
+floorplan on. The power grid does not reach placement, and the repair and
+legalization after placement gave R15's figures in every digit (-43.4 ps
+after the setup repair, -74.7 ps and -2.90 ns legalized). The trees came
+out as in the trunk trial above, in 742 s. The tree stage's slack file
+(``reports/cts_slack.txt``) is compared with R15's below, at SS.
+
+============================= ===================== =====================
+Step of the tree stage        R15 (every 20 um)     R16 (every 40 um)
+============================= ===================== =====================
+Tree built                    -178.9 ps, -48.3 ns   -133.5 ps, -30.7 ns
+Slew repair                   -178.9 ps, -71.3 ns   -140.8 ps, -50.9 ns
+Setup repair                  -61.7 ps, -3.61 ns    -57.4 ps, -1.65 ns
+Hold repair                   -61.4 ps, -5.14 ns    -57.3 ps, -1.74 ns
+Legalized                     -132.4 ps, -12.8 ns   -112.2 ps, -9.41 ns
+Hold at SS, legalized         -33.7 ps              -27.8 ps
+============================= ===================== =====================
+
+Setup lost at the end of the tree stage
+=======================================
+
+Both runs lost most of their setup repair in the last step, which runs a
+slew repair, legalizes and mirrors cells. A trace ran the stage's repairs
+on the trial's trees (the same database as R16's) at four threads, and
+saved the database before the last step and the slack after each part of
+it.
+
+============================= ===================== =====================
+After                         Setup at SS           Hold at SS
+============================= ===================== =====================
+Hold repair                   -57.3 ps, -1.74 ns    -27.7 ps
+Slew repair                   -116.0 ps, -10.5 ns   -27.7 ps
+Legalization                  -116.6 ps, -10.7 ns   -27.7 ps
+Mirroring                     -112.2 ps, -9.41 ns   -27.8 ps
+============================= ===================== =====================
+
+The loss comes from the slew repair, not from legalization, which moved
+34,673 cells by 20.2 mm in all but cost 0.6 ps. The repair keeps a 20%
+margin on the 100 ps limit, and on the worst path (dispatcher
+``read_row[2]`` to lane 1's ``probe_last``) it put new buffers on three
+nets, two of them on the long wire into lane 1:
+
+.. code-block:: text
+
+     2   14.9   20.3   46.0  834.2 v wire43139/Y (BUFx12f_ASAP7_75t_R)
+     6   11.5   23.4   35.7 1028.5 v wire43119/Y (BUFx6f_ASAP7_75t_L)
+     1    3.2   18.9   31.4 1147.7 ^ wire43098/Y (BUFx3_ASAP7_75t_L)
+     1    3.2   21.0   26.2 1173.9 ^ wire43097/Y (BUFx2_ASAP7_75t_SL)
+     1    3.2   21.2   26.7 1200.6 ^ wire43096/Y (BUFx2_ASAP7_75t_SL)
+
+Two trials then ran on the saved database, each ending with legalization
+and mirroring.
+
+============================= ===================== ==================
+Trial                         Setup at SS           Slew violations
+============================= ===================== ==================
+As the flow (slew repair)     -112.2 ps, -9.41 ns   0
+Setup repair after it         -71.6 ps, -1.22 ns    88, worst 252 ps
+Setup repair without buffer   -71.3 ps, -2.76 ns    0
+removal, then slew repair
+============================= ===================== ==================
+
+A setup repair that may remove buffers undoes the slew repair, as it did
+at global route in R11. The last trial keeps both, at a cost of 521 s. It
+is not in the flow of this run, so that R16 can go on to the GDS and
+sign-off unchanged.
 
 Not run
 =======
