@@ -118,9 +118,38 @@ at global route in R11. The last trial keeps both, at a cost of 521 s. It
 is not in the flow of this run, so that R16 can go on to the GDS and
 sign-off unchanged.
 
+Global route
+============
+
+The global route had no overflow, with 1,206 trunk nets against R15's
+1,601. The stages at global route then ran as in R15. Their slack file
+(``reports/grt_slack.txt``) is compared below at SS. Hold is the worse of
+SS and FF, with the shift paths repaired too.
+
+============================= ===================== =====================
+Step at global route          R15                   R16
+============================= ===================== =====================
+Global route                  -120.3 ps, -22.1 ns   -97.3 ps, -12.8 ns
+Setup repair, legalized       -107.0 ps, -15.2 ns   -80.7 ps, -8.55 ns
+Clock delays                  -107.4 ps, -1.76 ns   -81.2 ps, -1.26 ns
+Hold repair, legalized        -107.7 ps, -5.06 ns   -81.4 ps, -2.89 ns
+Hold, legalized               +36.7 ps              -12.6 ps at SS
+============================= ===================== =====================
+
+The worst endpoint is still lane 1's ``probe_last``, fed from the
+dispatcher's queue, and the clock delay stage found no room for it
+(``reports/useful_skew.txt``):
+
+.. code-block:: text
+
+    round 1  g_lane[1].u_lane.probe_last$_DFFE_PP_   slack -80.7  latency 422.7  room -36.8
+
+Hold repair left one endpoint at SS (-12.6 ps) and one at FF (-7.7 ps),
+where R15 met hold. The repair reported RSZ-0064 (unable to repair all
+hold checks within margin) after 340 buffers.
+
 Not run
 =======
 
-At the time of this record R16 had passed global placement and scan
-stitching and was in the repair after placement. Its placed timing, trees,
-routes and sign-off are still to come.
+At the time of this record R16's detailed route was running, at 14
+threads. Its routed figures and sign-off are still to come.

@@ -58,8 +58,13 @@ the clock trunk now has a buffer every 40 um instead of every 20 um. On
 R15's placement that cut the mean insertion delay of `clk` from 514 to
 420 ps at SS, and the worst setup path with the tree built from -178.9 to
 -133.5 ps, since the derates take about 14% of the unshared part of the
-tree. The flow runs again from the floorplan on with both changes (R16).
-The figures below remain those of R11's flow.
+tree. R16 ran the flow with both changes from the floorplan to the end of
+global route, where the estimate read -81.4 ps at SS in `func_aged` (TNS
+-2.89 ns), with hold missing by 12.6 ps at one endpoint. Its detailed
+route and sign-off are still to come. A trace of R16's tree stage found
+that the slew repair after hold repair costs 59 ps of setup there
+(`runs/r16_pin_edge_ties_tree_spacing.rst`). The figures below remain
+those of R11's flow.
 
 ## Targets and measured results
 
@@ -80,7 +85,7 @@ commit 096f51d) and the flow of commit 2a170de, not from the frozen RTL.
 | Equivalence, gate-level bench, structure, grid, placement, parasitics, corners, power | pass | pass (gate-level bench 24 of 24) | 19d71b8, R11 whole sign-off |
 | Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 244,371; 222,270 without buffers and ties in the final netlist | 5805a9b; 19d71b8, R11 whole sign-off |
 | Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -41 ps, TNS -1.04 ns | 5805a9b, R11 |
-| Setup WNS at SS, func_aged, global-route estimate | 0 | -99.6 ps, TNS -7.0 ns after the stage's repairs (R11); -107.7 ps, TNS -5.06 ns with the clock delay stage (R15) | 2776bc1, R11; 13a6a9c, R15 |
+| Setup WNS at SS, func_aged, global-route estimate | 0 | -99.6 ps, TNS -7.0 ns after the stage's repairs (R11); -107.7 ps, TNS -5.06 ns with the clock delay stage (R15); -81.4 ps, TNS -2.89 ns with the sparser trunk (R16) | 2776bc1, R11; 13a6a9c, R15; 151d54e, R16 |
 | Setup WNS at SS, func_aged, routed and extracted | 0 | -76.4 ps, 101 endpoints, TNS -2.02 ns (after 3,541 threshold swaps); -28.7 ps in func, 17 endpoints | 19d71b8, R11 whole sign-off |
 | Hold WNS, routed and extracted | 0 | 0.1 ps at FF in func_aged; -39.9 ps in shift, 330 endpoints at SS, 1,869 at FF | 19d71b8, R11 whole sign-off |
 | SLVT share of instances | at most 32% | 11.0% of the final layout | 2776bc1, R11 |
