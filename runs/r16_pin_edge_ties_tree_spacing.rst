@@ -148,8 +148,28 @@ Hold repair left one endpoint at SS (-12.6 ps) and one at FF (-7.7 ps),
 where R15 met hold. The repair reported RSZ-0064 (unable to repair all
 hold checks within margin) after 340 buffers.
 
+Detailed route
+==============
+
+The detailed route ran at 14 threads for 5,873 s and ended with no router
+or antenna violation (``reports/route.txt``). The violations after each
+pass are compared below with R11's and R15's.
+
+====== ======================================================================
+Run    Violations after each pass
+====== ======================================================================
+R11    126,181 23,168 18,098 1,530 700 503 407 215 191 157 76 15 13 6 6 6 0
+R15    151,039 33,684 28,631 6,726 5,151 4,780 4,492, stopped
+R16    137,199 26,684 22,149 2,584 1,510 1,202 911 651 555 401 152 42 26 26 0
+====== ======================================================================
+
+In the report after the fifth pass, 1,001 of the 1,202 violations still
+lay in the packer channel window (x 280 to 300 um, y 20 to 40 um), against
+4,357 in R15's, and the router cleared them in the later passes.
+
 Not run
 =======
 
-At the time of this record R16's detailed route was running, at 14
-threads. Its routed figures and sign-off are still to come.
+The ECO, final, GDS and view stages had started at the time of this
+record. R16's extracted timing, its layout checks and sign-off are still
+to come.

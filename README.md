@@ -61,7 +61,8 @@ R15's placement that cut the mean insertion delay of `clk` from 514 to
 tree. R16 ran the flow with both changes from the floorplan to the end of
 global route, where the estimate read -81.4 ps at SS in `func_aged` (TNS
 -2.89 ns), with hold missing by 12.6 ps at one endpoint. Its detailed
-route and sign-off are still to come. A trace of R16's tree stage found
+route converged in 15 passes with no violation, where R15's had stopped
+with 4,492. Its extracted timing and sign-off are still to come. A trace of R16's tree stage found
 that the slew repair after hold repair costs 59 ps of setup there
 (`runs/r16_pin_edge_ties_tree_spacing.rst`). The figures below remain
 those of R11's flow.
