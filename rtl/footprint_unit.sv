@@ -685,11 +685,18 @@ module footprint_unit
     s23_r2 <= s22_r2;
   end
 
+  // The upper half of this add is formed for both carries and selected,
+  // because as one 28-bit add it mapped to a ripple of 13 majority gates
+  // and left no time for wire (R17).
   always_ff @(posedge clk) begin
-    logic [55:28] high;
+    logic [42:28] lower;
+    logic [55:42] upper_zero;
+    logic [55:42] upper_one;
     for (int index = 0; index < 4; index++) begin
-      high = 28'(({s23_d_high_sum[index], 1'b1} + {s23_d_high_carry[index], s23_d_carry_in[index]}) >> 1);
-      s24_d[index] <= {high, s23_d_low[index][27:22]};
+      lower      = 15'(({1'b0, s23_d_high_sum[index][41:28], 1'b1} + {1'b0, s23_d_high_carry[index][41:28], s23_d_carry_in[index]}) >> 1);
+      upper_zero = s23_d_high_sum[index][55:42] + s23_d_high_carry[index][55:42];
+      upper_one  = s23_d_high_sum[index][55:42] + s23_d_high_carry[index][55:42] + 14'd1;
+      s24_d[index] <= {lower[42] ? upper_one : upper_zero, lower[41:28], s23_d_low[index][27:22]};
     end
     s24_r2 <= s23_r2;
   end
