@@ -521,19 +521,7 @@ write_db $build_dir/4_1_cts_tree.odb
 # Setup and hold repair
 # ------------------------------------------------------------------
 
-proc slack_summary {file label} {
-  set report [open $file a]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $report [format "%-14s %-5s setup WNS %8.1f TNS %11.1f   hold WNS %8.1f TNS %10.1f ps" \
-                    $label $corner \
-                    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-                    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-                    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-                    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  close $report
-}
+source [file dirname [info script]]/slack_summary.tcl
 
 set slack_file $reports/cts_slack.txt
 file delete $slack_file
@@ -541,7 +529,7 @@ slack_summary $slack_file "tree built"
 
 # Routed data slews came out far above the placed estimate in R07
 # (worst 466 ps at SS), so the electrical repair keeps a margin.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 slack_summary $slack_file "design repair"
 
 set start [clock seconds]
@@ -572,7 +560,7 @@ if {!$looped} {
 slack_summary $slack_file "hold repair"
 set hold_seconds [expr {[clock seconds] - $start}]
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 slack_summary $slack_file "slew repair 2"
 
 # That slew repair buffers the critical nets again, which cost R16's tree
@@ -580,7 +568,7 @@ slack_summary $slack_file "slew repair 2"
 # buffers, since that brings the slews back, and the few nets it
 # overloads are repaired after.
 repair_timing -setup -setup_margin $setup_margin -max_passes $tree_repair_passes -skip_buffer_removal
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 slack_summary $slack_file "setup repair 2"
 
 detailed_placement

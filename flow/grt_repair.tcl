@@ -14,7 +14,7 @@ slack_summary $slack_file "global route"
 # repair, R11's hold repair placed fewer than 100 buffers a minute, and
 # each update ran the router's overflow check over the whole grid.
 set start [clock seconds]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 slack_summary $slack_file "design repair"
 
 # Buffer removal is left out of the setup repair, since it undoes the

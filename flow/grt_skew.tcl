@@ -11,7 +11,7 @@ set start [clock seconds]
 
 # Slew left by the setup repair's resizing. The repair comes first in the
 # session, since after an incremental global route it stops with EST-0104.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 slack_summary $slack_file "second design repair"
 
 reroute_moved $reports/congestion_skew_slew.rpt

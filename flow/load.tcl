@@ -28,3 +28,13 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set_dont_use $dont_use
+
+# repair_design passes over nets that case analysis holds constant, so
+# after placement the scan enable tree had no electrical repair, and 57
+# of R16's 109 slew misses were on it. The case value is lifted for each
+# repair.
+proc repair_electrical {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -26,11 +26,7 @@ insert_buffer -buffer_cell $port_buffer -net scan_en -buffer_name scan_en_port_b
 
 estimate_parasitics -placement
 
-# repair_design leaves nets alone that case analysis holds constant, so
-# the scan enable tree is built with its case analysis lifted.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_electrical
 
 repair_timing -setup -setup_margin $setup_margin -max_passes $max_repair_passes
 
@@ -80,7 +76,7 @@ for {set round 0} {$round < $slvt_rounds && $slvt < $slvt_cap} {incr round} {
 repair_timing -setup -setup_margin $setup_margin -max_passes $max_repair_passes
 
 # Sizing for setup can leave a few slew misses behind.
-repair_design
+repair_electrical
 global_connect
 
 write_db $build_dir/3_3_repair.odb

@@ -282,6 +282,112 @@ puts $report [format "%-24s %8d" "first stages moved" $moved]
 close $report
 
 # ------------------------------------------------------------------
+# Scan enable tree by region
+# ------------------------------------------------------------------
+
+# Scan replacement grouped the scan enable pins by name, before there was
+# a placement, so a group could lie across its unit. On R16's layout such
+# a net in the dispatcher's storage was routed 187 um for a 51 um span and
+# missed the slew limit. The tree is rebuilt by location: the pins are cut
+# into regions of scan_enable_region pins, each fed by a buffer at its
+# centre, and the leaf buffers in the same way by trunk buffers.
+proc region_sizes {count limit} {
+  set parts [expr {($count + $limit - 1) / $limit}]
+  set sizes {}
+  for {set part 0} {$part < $parts} {incr part} {
+    lappend sizes [expr {$count / $parts + ($part < $count % $parts)}]
+  }
+  return $sizes
+}
+
+proc pin_place {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc feed_regions {pins prefix} {
+  global block db dbu scan_enable_buffer scan_enable_region
+  set master [$db findMaster $scan_enable_buffer]
+  set inputs {}
+  foreach region [regions $pins [region_sizes [llength $pins] $scan_enable_region]] {
+    set xs [lmap pin $region {lindex $pin 1}]
+    set ys [lmap pin $region {lindex $pin 2}]
+    set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set name   ${prefix}_[llength $inputs]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $net
+    foreach pin $region {
+      [lindex $pin 0] connect $net
+    }
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [pin_place [$buffer findITerm A]]
+  }
+  return $inputs
+}
+
+set enable_pins {}
+foreach flop $flops {
+  lappend enable_pins [pin_place [$flop findITerm SE]]
+}
+set old_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_enable_(leaf|trunk)_[0-9]+$} [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr old_buffers
+  }
+}
+foreach pin $enable_pins {
+  if {[[lindex $pin 0] getNet] ne "NULL"} {
+    error "scan enable pin of [[[lindex $pin 0] getInst] getName] still has a net"
+  }
+}
+
+set scan_net     [$block findNet scan_en]
+set leaf_inputs  [feed_regions $enable_pins scan_enable_leaf]
+set trunk_inputs [feed_regions $leaf_inputs scan_enable_trunk]
+foreach pin $trunk_inputs {
+  [lindex $pin 0] connect $scan_net
+}
+
+set spans {}
+foreach inst [$block getInsts] {
+  if {![string match scan_enable_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_place $iterm] pin x y
+    lappend xs $x
+    lappend ys $y
+  }
+  lappend spans [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set spans [lsort -real $spans]
+
+set report [open $build_dir/reports/scan_enable.txt w]
+puts $report [format "%-32s %8d" "name-grouped buffers removed" $old_buffers]
+puts $report [format "%-32s %8d" "scan enable pins" [llength $enable_pins]]
+puts $report [format "%-32s %8d" "leaf buffers" [llength $leaf_inputs]]
+puts $report [format "%-32s %8d" "trunk buffers" [llength $trunk_inputs]]
+puts $report [format "%-32s %8.1f um" "leaf net span, median" [lindex $spans [expr {[llength $spans] / 2}]]]
+puts $report [format "%-32s %8.1f um" "leaf net span, worst" [lindex $spans end]]
+close $report
+
+# ------------------------------------------------------------------
 # Names
 # ------------------------------------------------------------------
 

@@ -78,6 +78,7 @@ set scan_span            {0.52 0.58}
 
 set scan_enable_buffer   BUFx4_ASAP7_75t_R
 set scan_enable_group    32
+set scan_enable_region   16
 
 # ------------------------------------------------------------------
 # Power grid
@@ -144,7 +145,12 @@ set clock_branching        10
 set clock_buffer_distance  40
 set clock_wire_layers      {M6 M7}
 set clock_leaf_target      45
-set clock_trunk_target     42
+# On R16's final layout the routed slew at the H-tree's seventh level was
+# 54.5 ps at SS and 57.3 ps at FF where the tree stage estimated 48.1 ps,
+# so routing adds up to 19%. The limit of 50 ps then allows 50 / 1.19 =
+# 42 ps at the tree stage, and R17's repair ended 1.5 ps above its target,
+# so the target is 40 ps.
+set clock_trunk_target     40
 set clock_group_span       30
 set clock_repair_passes    4
 set clock_slew_limit       50
@@ -173,6 +179,10 @@ set clock_ndr              clock_trunk
 set clock_ndr_spacing      {M6:M7 *2}
 set layer_adjustments      {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set antenna_passes         3
+
+# Rings of cells around the ECO's changes whose nets are routed again
+# when the router stops on a pin without access, one for each restart
+set eco_route_reach        {2 10}
 
 # ------------------------------------------------------------------
 # Timing views
