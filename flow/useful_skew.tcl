@@ -10,6 +10,12 @@
 # skew_budget of the clock's earliest sink, so the tree's skew stays under
 # its limit. Sign-off holds the registers on port paths within 30 ps of the
 # mean arrival, so those may move up to port_budget past the mean only.
+# A later clock takes the same time off the hold slack of the register's
+# data inputs, and a hold buffer there would delay the very paths that the
+# clock delay was to help. The delay therefore stays within the worst hold
+# slack of those inputs, less the hold margin, at either corner. R17 had no
+# such bound: its delays took hold at SS from -29.6 to -51.5 ps. The scan
+# input is left out, since its hold is repaired on the shift path alone.
 set skew_buffer     BUFx2_ASAP7_75t_R
 set skew_margin     10
 set skew_step       15
@@ -48,6 +54,18 @@ proc on_port_path {cell} {
   return 0
 }
 
+proc data_hold_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {CLK SE SI}} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc output_slack {cell} {
   set worst 1e9
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -77,8 +95,9 @@ proc add_clock_delay {iterm name} {
 # Latencies are those of the slow corner. The failing endpoints are read
 # in full before any change, since a netlist edit frees the path ends.
 proc useful_skew {report congestion} {
-  global skew_margin skew_step skew_out_guard skew_budget port_budget skew_rounds skew_paths
+  global skew_margin skew_step skew_out_guard skew_budget port_budget skew_rounds skew_paths hold_margin
   set handle  [open $report w]
+  set held    0
   set delayed {}
   set at_port {}
   set index   0
@@ -114,8 +133,13 @@ proc useful_skew {report congestion} {
         set ceiling [expr {min($ceiling, $mean + $port_budget)}]
       }
       set room [expr {min([output_slack $cell] - $skew_out_guard, $ceiling - $latency)}]
-      puts $handle [format "round %d  %-48s slack %7.1f  latency %6.1f  room %6.1f" \
-                      $round $name $slack $latency $room]
+      set hold_room [expr {[data_hold_slack $cell] - $hold_margin}]
+      puts $handle [format "round %d  %-48s slack %7.1f  latency %6.1f  room %6.1f  hold room %6.1f" \
+                      $round $name $slack $latency $room $hold_room]
+      if {$room >= $skew_step && $hold_room < $skew_step} {
+        incr held
+      }
+      set room [expr {min($room, $hold_room)}]
       if {$room >= $skew_step} {
         dict set chosen $name [list [sta::sta_to_db_pin $clock_pin] $slack]
       }
@@ -167,6 +191,7 @@ proc useful_skew {report congestion} {
     puts $handle "round $round: $moves clock delays"
     if {!$moves} break
   }
+  puts $handle "registers held back by their hold room: $held"
   close $handle
   return $index
 }
