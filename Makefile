@@ -121,7 +121,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)
 	$$(OPENROAD_ROUTE) $(or $(5),$(ROUTE_CORES)) flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1
 endef
 
-$(eval $(call route_stage,4_1_cts,cts,$(FLOW_DIR)/3_4_detail_place.odb,$(TIMED)))
+$(eval $(call route_stage,4_1_cts,cts,$(FLOW_DIR)/3_4_detail_place.odb,$(TIMED) flow/slack_summary.tcl))
 $(eval $(call route_stage,5_1_grt_route,global_route,$(FLOW_DIR)/4_1_cts.odb,$(TIMED) flow/clock_nets.tcl))
 GRT_SESSION := flow/grt_session.tcl flow/clock_nets.tcl flow/slack_summary.tcl
 $(eval $(call route_stage,5_1_grt_setup,grt_repair,$(FLOW_DIR)/5_1_grt_route.odb,$(TIMED) $(GRT_SESSION)))
@@ -138,20 +138,16 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/5_3_eco
 	$(OPENROAD_ROUTE) $(ROUTE_CORES) flow/extract.tcl > $(FLOW_DIR)/logs/5_3_extract.log 2>&1
 	$(OPENROAD_ROUTE) $(ROUTE_CORES) flow/eco.tcl > $(FLOW_DIR)/logs/5_3_eco.log 2>&1
 
-$(eval $(call route_stage,5_4_fill,fill,$(FLOW_DIR)/5_3_eco.odb))
-$(eval $(call route_stage,6_final,report,$(FLOW_DIR)/5_4_fill.odb,$(TIMED)))
-
-# Slew and shift hold repair on the routed database, with extracted
-# parasitics, and the database routed again in a session of its own. The
-# repair runs at six threads, which leave room for a sign-off run beside
-# it. The router takes as much memory as the main detailed route at any
-# thread count, so it runs at fourteen on a quiet machine too. The stages
-# stay outside the chain to the final layout: the repair's incremental
-# global route sent changed nets along long detours on M2 and M3, and
-# R13's layout from them missed setup by 419 ps at SS.
+# Slew, capacitance and hold repair on the routed database, with
+# extracted parasitics, then a detailed route of only the nets that the
+# repair changed, in a session of its own. Both always run, and change
+# nothing where nothing fails. The router takes as much memory as the main
+# detailed route at any thread count, so it runs at fourteen threads.
 ECO_CORES      := 6
 $(eval $(call route_stage,5_4_eco_repair,eco_repair,$(FLOW_DIR)/5_3_eco.odb,$(TIMED) flow/slack_summary.tcl flow/clock_nets.tcl,$(ECO_CORES)))
 $(eval $(call route_stage,5_5_eco_route,eco_route,$(FLOW_DIR)/5_4_eco_repair.odb,,$(DRT_CORES)))
+$(eval $(call route_stage,5_6_fill,fill,$(FLOW_DIR)/5_5_eco_route.odb))
+$(eval $(call route_stage,6_final,report,$(FLOW_DIR)/5_6_fill.odb,$(TIMED)))
 
 .PHONY: cts global-route route route-eco final
 cts:          $(FLOW_DIR)/4_1_cts.odb

@@ -44,17 +44,16 @@ Hold repair, leaf guides    ``grt_hold.tcl``      ``5_1_grt.odb``, ``reports/grt
 Detailed route              ``detail_route.tcl``  ``5_2_route.odb``
 Routed parasitics           ``extract.tcl``       ``5_3_eco_routed.spef``
 Threshold swaps for setup   ``eco.tcl``           ``5_3_eco.odb``, ``reports/eco_slack.txt``
-Fill                        ``fill.tcl``          ``5_4_fill.odb``
+Slew, cap and hold repair   ``eco_repair.tcl``    ``5_4_eco_repair.odb``, ``reports/eco_repair.txt``
+Route of the changed nets   ``eco_route.tcl``     ``5_5_eco_route.odb``, ``reports/eco_route.txt``
+Fill                        ``fill.tcl``          ``5_6_fill.odb``
 Final reports               ``report.tcl``        ``6_final.odb`` and ``.def``
 Views, one corner a session ``views.tcl``         ``views/CORNER/``
-Slew and shift hold repair  ``eco_repair.tcl``    ``5_4_eco_repair.odb``, ``reports/eco_repair.txt``
-Detailed route again        ``eco_route.tcl``     ``5_5_eco_route.odb``, ``reports/eco_route.txt``
 =========================== ===================== ============================================
 
-The last two stages, which ``make route-eco`` runs, repair the routed
-database after the threshold swaps. They are not in the chain to the final
-layout, because the layout that they gave missed setup far more than the
-one without them (see 2.7).
+Every run of the chain passes through the two repair stages on the routed
+database. They change nothing where nothing fails, and the router then
+routes only the nets that the repair took up (see 2.7).
 
 A stage is run again when the content of one of its inputs changes, which
 includes the database before it, its script, ``flow/settings.tcl`` and, for
@@ -243,9 +242,17 @@ SE is fed from ``scan_en`` through two levels of BUFx4, each driving 32
 loads, with the flops grouped in name order so that a group stays within one
 unit. A single net to all SE pins would make placement rebuild its Steiner
 tree at every resize of a flop, which stalled timing-driven placement of
-the full netlist for over 45 minutes. ``repair.tcl`` rebuilds the tree by
-placement, with the case analysis of ``scan_en`` lifted, because
-``repair_design`` passes over nets that a case value holds constant.
+the full netlist for over 45 minutes. Once the cells are placed,
+``scan_stitch.tcl`` replaces that tree with one by location. The SE pins
+are cut, across the longer side each time, into regions of 16, each fed by
+a BUFx4 at its centre, and the leaf buffers into regions of 16 under trunk
+buffers in the same way. On R16's layout a group in name order, in the
+dispatcher's storage, spanned 51 um and was routed in 187 um, and most of
+the 109 slew misses of that layout were on such nets. ``repair.tcl`` and
+every later electrical repair (``repair_electrical`` in ``load.tcl``) run
+with the case analysis of ``scan_en`` lifted, because ``repair_design``
+passes over nets that a case value holds constant. Before, only the
+repair after placement did so, and the tree had no repair on the routes.
 
 2.6 Scan chains
 ---------------
@@ -340,8 +347,14 @@ while its outputs keep at least 20 ps of slack after the delay. A
 a second one in series in a later round, in up to three rounds. No pin is
 delayed beyond 65 ps past the clock's earliest sink, which keeps the skew
 under 80 ps. Registers on a path to or from a port are held to 20 ps past
-the mean arrival, since sign-off holds them within 30 ps of it. On R14's
-routes 1,297 buffers in three rounds took the TNS from -7.61 to -0.65 ns.
+the mean arrival, since sign-off holds them within 30 ps of it. A delay
+also stays within the worst hold slack of the register's data inputs at
+either corner, less the 15 ps hold margin, because a hold buffer there
+would slow the very paths that the delay is meant to help. The scan input
+is left out of that bound, since its hold is repaired on the shift path
+alone. Without the bound, R17's delays took hold at SS from -29.6 to
+-51.5 ps. On R14's routes 1,297 buffers in three rounds took the TNS
+from -7.61 to -0.65 ns.
 The worst endpoint, lane 1's ``probe_last``, had no room at its output and
 stayed at -92.5 ps. Each round's buffers are added inside an incremental
 global route, which legalizes them and routes their nets before the next
@@ -383,34 +396,35 @@ slack at SS from -85.4 to -49.4 ns and left hold at FF as it was (-22.2
 ps). The resizer's own swap move crashed on the routed database in the
 global router's callback.
 
-``eco_repair.tcl`` then repairs slew and the hold of the shift paths on
-the routed database, with the same extracted parasitics. The flow's hold
-repair at global route times ``func``, where the paths between ``clk`` and
-``pclk`` carry hold exceptions, so in ``shift`` they and the path from
-``scan_in[0]`` to the first flop of its chain, a ``pclk`` flop, were left
-unrepaired. This stage lifts those two exceptions and leaves ``scan_en``
-free, while the ``func`` clocks and the maximum delays between the domains
-stay in force, so no repair may cost ``func`` setup. Nets whose driver has
-less than 50 ps of setup slack are kept from buffering during the slew
-repair, since buffers on them cost the first trial 10.6 ps of setup in
-``func``. Every cell on a clock net is held in place while the new cells are
-legalized, so every clock net keeps its global route. The nets of new and
-moved cells are routed globally again in the same session, and
-``eco_route.tcl`` then routes the database in detail in a session of its
-own, at twelve threads on a quiet machine. Routed incrementally, with only
-the changed nets unrouted, the router stopped twice at 60% of its first
-pass with DRT-1231, on the scan enable pin of a dispatcher flop whose net
-the repair had not touched, and computing pin access again for every cell
-beforehand did not change that (run R13). The stage therefore removes the
-wires of every signal and clock net and routes the whole database again
-along its global routes. That route took 99 minutes and ended with no
-violation, but the layout missed setup at SS by 419 ps in ``func_aged``.
-The incremental global route of the repair stage had routed the changed
-nets again without the resistance-aware pass of the main global route,
-and on long detours. One net of the worst path had 52.6 um of wire,
-mostly on M6, in R11's layout and 281.5 um, mostly on M3, after it. The
-repair of the shift paths therefore moves to the hold stage at global
-route, and the stages stay outside the chain.
+``eco_repair.tcl`` then repairs slew, capacitance and hold, shift paths
+included, on the routed database with the same extracted parasitics. It
+lifts the ``func`` hold exceptions between ``clk`` and ``pclk`` and
+leaves ``scan_en`` free, while the ``func`` clocks and the maximum delays
+between the domains stay in force, so no repair may cost ``func`` setup.
+Nets whose driver has less than 50 ps of setup slack are kept from
+buffering during the slew repair, since buffers on them cost the first
+trial 10.6 ps of setup in ``func``. Every cell on a clock net is held in
+place while the new cells are legalized. The nets of new and moved cells,
+and of every cell that abuts one in its row, lose their wires and are
+routed globally again in the same session. ``eco_route.tcl`` then routes
+only those nets in detail, in a session of its own, and every other net
+keeps its wires. Where nothing failed, nothing is changed and nothing is
+routed.
+
+Two earlier forms of these stages stayed outside the chain. Routed
+incrementally with only the changed nets unrouted, R13's router stopped
+twice at 60% of its first pass with DRT-1231, on the scan enable pin of a
+dispatcher flop whose net the repair had not touched. R13 then removed
+the wires of every net and routed the whole database again along its
+global routes. That route took 99 minutes and ended with no violation,
+but the layout missed setup at SS by 419 ps in ``func_aged``: the
+incremental global route had sent the changed nets along long detours,
+and one net of the worst path grew from 52.6 um, mostly on M6, to
+281.5 um, mostly on M3. The present stage takes up the abutting cells'
+nets as well, because a new neighbour changes a pin's access. Should the
+router stop all the same, the nets of the cell that it names and of every
+cell within 2 um of a change, then 10 um, are taken up and the route is
+run again, and a third stop fails the stage.
 
 ``make signoff`` runs ``signoff run`` on the final database and GDS,
 ``scripts/check_clock_tree.py`` (clock slew at every pin of both trees,

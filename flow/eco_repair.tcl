@@ -64,8 +64,9 @@ global_route -start_incremental
 
 # The margins are smaller than at global route, since the parasitics are
 # extracted ones.
-set eco_slew_margin 10
-set eco_hold_margin 5
+set eco_slew_margin     10
+set eco_hold_margin     5
+set eco_neighbour_reach 0.6
 
 # Buffers on the nets of failing setup paths cost R11's trial 10.6 ps of
 # setup in func, so those nets keep their topology and only their
@@ -114,11 +115,14 @@ foreach inst $fixed {
 # Routes of the changed nets
 # ------------------------------------------------------------------
 
-# Every net on a new or moved cell loses its wires and is routed again.
-# The router keeps the routes of all other nets.
-set nets  {}
-set moved 0
-set added 0
+# Every net on a new or moved cell loses its wires and is routed again,
+# and so does every net on a cell that abuts one in its row. In R12 the
+# router stopped on a pin of an untouched neighbour (DRT-1231), whose
+# access had changed with the cell beside it. The router keeps the routes
+# of all other nets.
+set changed {}
+set moved   0
+set added   0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name]} {
@@ -128,6 +132,29 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
+  lappend changed $inst
+}
+
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round($eco_neighbour_reach * $dbu)}]
+set rows  [dict create]
+foreach inst [$block getInsts] {
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set touched [dict create]
+foreach inst $changed {
+  dict set touched [$inst getName] $inst
+  set box [$inst getBBox]
+  foreach other [dict get $rows [$box yMin]] {
+    set near [$other getBBox]
+    if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach} {
+      dict set touched [$other getName] $other
+    }
+  }
+}
+
+set nets [dict create]
+dict for {name inst} $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -135,6 +162,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+set handle [open $reports/eco_changed.txt w]
+foreach inst $changed {
+  puts $handle [$inst getName]
+}
+close $handle
 
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -155,6 +188,7 @@ set report [open $reports/eco_repair.txt w]
 puts $report [format "%-28s %8d" "nets kept from buffering" [llength $guarded_nets]]
 puts $report [format "%-28s %8d" "cells added" $added]
 puts $report [format "%-28s %8d" "cells moved" $moved]
+puts $report [format "%-28s %8d" "neighbours taken up" [expr {[dict size $touched] - [llength $changed]}]]
 puts $report [format "%-28s %8d" "nets routed again" [dict size $nets]]
 puts $report [format "%-28s %8d s" "repair run time" $repair_seconds]
 close $report

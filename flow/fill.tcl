@@ -6,7 +6,7 @@
 source [file dirname [info script]]/settings.tcl
 set build_dir $::env(BUILD_DIR)
 
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_5_eco_route.odb
 
 # A gap takes the implant of the cells beside it, so the fillers and
 # decaps of the settings are given in all three threshold voltages.
@@ -21,4 +21,4 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-write_db $build_dir/5_4_fill.odb
+write_db $build_dir/5_6_fill.odb

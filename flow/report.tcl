@@ -20,7 +20,7 @@ foreach {corner lib_corner} $view_corners {
   }
 }
 
-read_db $build_dir/5_4_fill.odb
+read_db $build_dir/5_6_fill.odb
 
 # ------------------------------------------------------------------
 # Final layout
