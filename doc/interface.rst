@@ -7,11 +7,12 @@
 warp_engine interface
 ===========================
 
-This document specifies everything that can be seen at the ports of
-``warp_engine``: the signals, the register map, the behaviour of the
-configuration, read and write interfaces, the resets, and the fixed-point
-arithmetic that decides every output pixel. A testbench and a reference
-model can be written from it alone.
+``warp_engine`` is programmed over APB, reads its source images and
+writes the output canvas over two AXI4 ports, and raises one interrupt.
+Everything that can be seen at those ports is specified here, down to the
+fixed-point arithmetic that decides every output pixel and the outcome of
+requests that meet, so that a testbench and a reference model can be
+written from it alone.
 
 1 Ports
 =======
@@ -145,8 +146,9 @@ and never reads or writes outside the programmed buffers.
 * A view lies inside the canvas, whose pixel coordinates are below 4096.
 * A source is 32 to 4096 texels wide and high, and both are even.
 * Views may overlap. Where they do, the higher-numbered view's pixel is the
-  one left in memory.
-* The canvas must not overlap a source buffer of the same frame.
+  one left in memory (section 6.5).
+* The canvas must not overlap a source buffer of the same frame. The
+  outcome when it does is given in section 6.6.
 
 2.2 Pixels
 ----------
@@ -218,9 +220,10 @@ to the last write response, fills included.
 
 The registers are 32 bits wide and listed below. Reserved bits read 0 and
 ignore writes. Every register resets to 0. An access outside the listed
-addresses completes with
-``apb_pslverr`` high, reads 0 and changes nothing. Writes honour
-``apb_pstrb``.
+addresses, which includes offsets 0x48 to 0x7C of each view, completes
+with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a
+read-only register or bit changes nothing and completes without error.
+Writes honour ``apb_pstrb``.
 
 ====== ================ ===== ==============================================
 Offset Name             Type  Description
@@ -228,7 +231,7 @@ Offset Name             Type  Description
 0x000  CTRL             W     bit 0 START, bit 1 ABORT (write 1, read 0)
 0x004  STATUS           R/W1C see 3.2
 0x008  IRQ_ENABLE       RW    bit 0 DONE, bit 1 ERROR
-0x00C  IRQ_STATUS       W1C   bit 0 DONE, bit 1 ERROR
+0x00C  IRQ_STATUS       R/W1C bit 0 DONE, bit 1 ERROR
 0x010  CANVAS_BASE_LO   RW    bits 31:5 of the canvas base address
 0x014  CANVAS_BASE_HI   RW    bits 7:0 hold address bits 39:32
 0x018  CANVAS_STRIDE    RW    bits 19:5 of the canvas stride in bytes
@@ -240,6 +243,14 @@ Offset Name             Type  Description
 0x280  VIEW3            RW    view 3 descriptor
 ====== ================ ===== ==============================================
 
+Every transfer ends in its first access cycle, with no wait state, except
+a descriptor write during a capture (section 5.1) and an access while the
+register file is in reset (section 5.4). The ``pclk`` cycle before the one
+in which ``apb_pready`` is high is the transfer's decision cycle, which is
+its setup phase when it has no wait state. A write takes effect at the end
+of its decision cycle, and a read returns the registers as they were in
+that cycle. Section 6 times events by these cycles.
+
 3.2 STATUS
 ----------
 
@@ -250,11 +261,11 @@ Bit   Name             Type   Set when
 ===== ================ ====== ==============================================
 0     BUSY             R      a frame runs (see 5.2)
 1     CAPTURE_PENDING  R      a start waits for the core to capture views
-2     CORE_RESET       R      the core is in reset or settling (see 5.3)
+2     CORE_RESET       R      the core is in reset or settling (see 5.4)
 8     AXI_ERROR        W1C    a frame that ended saw a response not OKAY
 9     START_REFUSED    W1C    a START was written while BUSY or CORE_RESET
 10    FRAME_RESET      W1C    a core reset ended a running frame
-11    ABORTED          W1C    a frame ended after an ABORT was written to it
+11    ABORTED          W1C    an ABORT was accepted before the frame's done
 ===== ================ ====== ==============================================
 
 3.3 View descriptor
@@ -439,12 +450,14 @@ always fits, whatever its first column.
 ---------------------
 
 A write of CTRL.START while STATUS.BUSY and STATUS.CORE_RESET are both 0
-starts a frame. BUSY and CAPTURE_PENDING are set at once. The core captures
-the canvas registers and all four view descriptors into its own copy, and
-CAPTURE_PENDING clears when that capture is seen in ``pclk``. Until then a
-write to any CANVAS or VIEW register waits with ``apb_pready`` low. Software
-may therefore program the next frame while one runs. A START written while
-BUSY or CORE_RESET is set is ignored and sets START_REFUSED.
+starts a frame. BUSY and CAPTURE_PENDING are set at the end of its decision
+cycle. The core captures the canvas registers and all four view
+descriptors into its own copy, and CAPTURE_PENDING clears when that
+capture is seen in ``pclk``. Until then a write to any CANVAS or VIEW
+register waits with ``apb_pready`` low (section 6.1). The running frame
+uses only its own copy, so software may program the next frame while one
+runs. A START written while BUSY or CORE_RESET is set is ignored and sets
+START_REFUSED.
 
 5.2 Done and busy
 -----------------
@@ -454,7 +467,8 @@ frame, for at least 32 core cycles. Its fall is the frame's done. When the
 register file sees it, and no core reset follows within two ``pclk``
 cycles, BUSY clears, IRQ_STATUS.DONE sets, AXI_ERROR and IRQ_STATUS.ERROR
 set if the frame saw a response other than OKAY, and CLAMP_COUNT and
-PIXEL_COUNT take the frame's counts. Each accepted start gives exactly one
+PIXEL_COUNT take the frame's counts. All of them change at the end of one
+``pclk`` cycle, the frame's done cycle. Each accepted start gives exactly one
 done. BUSY reads 1 while the register file's own frame flag or the
 synchronized frame-active level is 1, so a status read right after a START
 returns BUSY = 1.
@@ -470,10 +484,15 @@ A write of CTRL.ABORT while BUSY is set sends an abort to the core, and is
 ignored otherwise. The core lets every tile that has started finish and be
 written, starts no further tile, drains every read burst that was accepted,
 waits for every response and then ends the frame, which gives one done with
-ABORTED set. The tiles written are a prefix of the frame's tile order, and
-PIXEL_COUNT counts them. An abort that reaches an idle core is discarded
-and gives no done. ABORTED is set whenever an abort was sent to a frame,
-even if the frame had already finished in full.
+ABORTED set. The tiles written are a prefix of the frame's tile order,
+possibly empty, and PIXEL_COUNT counts them. Read bursts may still be
+issued after the abort, for the fills of tiles that were planned before it
+and are never rendered. They obey section 2.3, their data is discarded, and
+the frame ends after their last beat. An abort that reaches an idle core is
+discarded and gives no done. ABORTED is set at a frame's done whenever an
+ABORT was accepted before the done cycle, even if the core had already
+finished the frame in full. An ABORT accepted in the done cycle itself has
+no effect (section 6.3).
 
 5.4 Resets
 ----------
@@ -505,7 +524,10 @@ and every AXI VALID and READY output is low.
 5.5 Interrupt
 -------------
 
-``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It is driven
+from a flop, so it follows a change of either register one ``pclk`` cycle
+later, which is two cycles after the decision cycle of a write to
+IRQ_ENABLE or IRQ_STATUS.
 
 5.6 Crossings
 -------------
@@ -524,3 +546,136 @@ descriptors, canvas        held stable while CAPTURE_PENDING, captured on
 frame result (to pclk)     error flag and counts, held stable while the
                            frame-active level is low, taken at done
 ========================== ================================================
+
+6 Meeting requests
+==================
+
+The cases below are those in which two requests, or a request and an
+event, can meet. Each gives the outcome, or states that the order is free.
+Cycles are ``pclk`` cycles, and decision cycles are those of section 3.1.
+The statements assume both clocks at their periods of section 1.1.
+
+6.1 Register writes and the capture
+-----------------------------------
+
+A frame uses the CANVAS and VIEW registers as written by the transfers
+decided before its START. A write to one of them that would be decided
+while CAPTURE_PENDING reads 1 is held with ``apb_pready`` low, and it is
+decided in the first cycle in which CAPTURE_PENDING reads 0. It therefore
+never changes the frame that is being captured, and it applies to the next
+frame. CAPTURE_PENDING clears once the frame-active level is seen in
+``pclk``, a few cycles after the START while ``clk`` runs, and also at a
+core reset or a ``presetn`` reset. Reads of these registers and every
+access to CTRL, STATUS and the IRQ registers are never held. A write after
+the capture changes the registers but not the running frame.
+
+6.2 START and ABORT together
+----------------------------
+
+Only one transfer is decided in a cycle, so a START and an ABORT can meet
+in one cycle only as one write of CTRL with bits 0 and 1 both set. Both
+bits are judged on BUSY and CORE_RESET as they read in the decision cycle,
+before the write takes effect. The outcomes are listed below.
+
+================== ================= ======================================
+BUSY, CORE_RESET   START             ABORT
+================== ================= ======================================
+0, 0               accepted          ignored, and the frame runs in full
+                                     with ABORTED clear
+1, 0               refused, sets     sent to the running frame
+                   START_REFUSED
+0, 1               refused, sets     ignored
+                   START_REFUSED
+1, 1               refused, sets     sent, and dropped by the core in reset
+                   START_REFUSED
+================== ================= ======================================
+
+An ABORT in the transfer that follows an accepted START is decided two
+cycles after it at the earliest. It is sent, it reaches the core after the
+capture, and the frame ends with one done, ABORTED set and a prefix of its
+tiles written, which may be empty.
+
+6.3 Accesses in the done cycle
+------------------------------
+
+A read decided in the done cycle, or earlier, returns the state before the
+done: BUSY = 1, IRQ_STATUS and the sticky STATUS bits as they were, and the
+previous counts. A read decided in any later cycle returns the whole
+result of the frame. No read returns a part of it. With IRQ_ENABLE.DONE
+set, ``irq`` rises two cycles after the done cycle, so a read decided in
+the cycle before ``irq`` rises already returns the result.
+
+Writes decided in the done cycle have the outcomes below.
+
+=========== ===============================================================
+Write       Outcome
+=========== ===============================================================
+START       refused, because BUSY still reads 1, and START_REFUSED sets.
+            A START decided in the next cycle is accepted.
+ABORT       accepted, because BUSY still reads 1, but too late for the
+            frame. ABORTED stays clear, the idle core discards the abort,
+            and nothing else changes.
+W1C         a bit that the done sets stays set (section 6.4)
+=========== ===============================================================
+
+6.4 Sticky bits
+---------------
+
+When an event sets a bit of STATUS or IRQ_STATUS in the same cycle as a
+write that clears it, the bit stays set. A write clears only the bits it
+writes as 1 in the bytes that ``apb_pstrb`` enables.
+
+6.5 Views that write one canvas pixel
+-------------------------------------
+
+Views are rendered in the order 0 to 3, the tiles of each view in raster
+order, and the write port issues its bursts in that tile order. Every write
+has ID 0, and AXI requires an interconnect to keep the order of writes with
+one ID, so they land in issue order. A canvas pixel that several enabled
+views cover then holds the value of the highest-numbered of them when the
+frame's done is seen, whether that is a mapped or a background pixel. The
+strobes of a write cover whole pixels, so no byte of an earlier value is
+left. After an abort, the pixel holds the value of the highest-numbered
+view whose tile covering it was written. Up to eight write bursts may be
+outstanding, and their responses are counted, not waited for one at a time.
+
+6.6 A canvas that overlaps a source
+-----------------------------------
+
+The engine does not check the buffers against each other. When the canvas
+of a frame overlaps a source buffer of the same frame, the frame still
+ends with one done, and every read and write stays within the rules of
+sections 2.3 and 2.4. Each texel read from the overlap may hold its value
+from before the frame or a pixel that the frame has written, because the
+reads for the next tiles are issued before earlier tiles are written and a
+resident window is not fetched again. The order of these reads and writes
+is free, and the pixels whose probes read such texels are undefined.
+Sources may overlap each other, since they are only read. A source may be
+the canvas of an earlier frame, because a frame's done follows the
+responses of all its writes.
+
+6.7 An AXI error response during an abort
+-----------------------------------------
+
+A response other than OKAY on either port counts for the frame as long as
+the frame runs, which includes the whole drain after an ABORT. It counts
+even for a read burst whose data the abort discards. The frame then ends
+with one done that sets ABORTED, AXI_ERROR, IRQ_STATUS.DONE and
+IRQ_STATUS.ERROR together. The error changes nothing else. Every accepted
+burst is still completed, every response is taken before the done, and the
+done comes neither sooner nor later.
+
+6.8 Resets that meet a frame
+----------------------------
+
+The register file takes a frame's done two cycles after it sees the
+frame-active level fall, so that a core reset which dropped the level is
+seen first. A core reset that the register file sees within those two
+cycles ends the frame as reset, with FRAME_RESET set and no done. One seen
+later finds the frame done, and FRAME_RESET stays clear.
+
+When ``presetn`` is asserted while CAPTURE_PENDING reads 1, the frame
+either runs with the descriptors written before its START or never starts,
+and which of the two happens is not specified. If it runs, BUSY reads 1
+until it ends, and its done is discarded with no interrupt, as in section
+5.4.
