@@ -286,10 +286,12 @@ and puts a buffer beside every clock gate. Both trees are then built with
 a buffer every 40 um along the trunk and clusters of at most ten sinks, with
 their trunk nets estimated on M6 and M7. Each SRAM clock pin is hung on the
 register tree through a leaf buffer of its own. Nets whose clock slew
-exceeds the target (45 ps at the leaves, 42 ps on the trunk) get a stronger
-driver or new buffers. The trunk target is the lower one, because on R16's
-final layout the routed trunk slew reached 57.3 ps where this estimate had
-given 48.1 ps.
+exceeds the target (45 ps at the leaves, 40 ps on the trunk) get a stronger
+driver or new buffers. The trunk target follows from R16's final layout,
+where the routed trunk slew reached 54.5 ps at SS and 57.3 ps at FF where
+this estimate had given 48.1 ps. Routing thus added up to 19%, so the
+limit of 50 ps allows 42 ps here, and since R17's repair ended 1.5 ps above
+its target of 42 ps, the target is 40 ps.
 
 The insertion delay counts against setup through the derates, since about
 14% of the part of the tree that a launch and a capture register do not
