@@ -252,9 +252,9 @@ shift      both clocks at 10 ns, ``scan_en`` high               scan shift
 ----------
 
 ``rst_n`` and ``presetn`` are asynchronous inputs. Each is synchronized by
-``reset_sync`` in its own domain, its state is carried into the other
-domain through ``sync_2ff``, and it is distributed through registered
-fan-out. Flops have a synchronous reset or none. Where a clock gate feeds flops
+a ``reset_sync`` in its own domain and by a second ``reset_sync`` in the
+other domain, so that it is asserted there at once and released on that
+domain's clock, and it is distributed through registered fan-out. Flops have a synchronous reset or none. Where a clock gate feeds flops
 with a reset, its enable is forced on while its domain is in reset, so the
 reset also reaches them when the gate would be closed.
 
@@ -281,8 +281,8 @@ signal stays in one domain.
 Signal                 Direction    Scheme
 ====================== ============ ===========================================
 ``rst_n``, ``presetn`` own domain   ``reset_sync``
-rst_n state            clk to pclk  ``sync_2ff``
-presetn state          pclk to clk  ``sync_2ff``
+rst_n state            clk to pclk  ``reset_sync`` on ``pclk``
+presetn state          pclk to clk  ``reset_sync`` on ``clk``
 start, abort           pclk to clk  toggle through ``sync_2ff``, edge detected
 frame active           clk to pclk  level through ``sync_2ff``, held at least
                                     32 ``clk`` cycles
@@ -308,11 +308,11 @@ the bounding box (section 9.1) and the external delays of ``func`` and
 Group               Pins  Edge   Position             Budget
 =================== ===== ====== ==================== =====================
 AXI4 read           311   south  x 0.2 to 0.5         380 ps in and out
-AXI4 write          345   south  x 0.5 to 1.0         380 ps in and out
+AXI4 write          345   south  x 0.52 to 0.98       380 ps in and out
 ``clk``, ``rst_n``  2     south  x 0.43, below root
 APB4, clock, reset  87    west   y 0.6 to 0.9         5.5 ns in and out
-``irq``             1     west   beside APB           5.5 ns out
-Scan                25    west   beside APB           shift mode only
+``irq``             1     west   y 0.6 to 0.9         5.5 ns out
+Scan                25    west   y 0.52 to 0.58       shift mode only
 =================== ===== ====== ==================== =====================
 
 No pin is placed on the two notch edges, the north edge or the east edge.
@@ -454,13 +454,14 @@ tree is small and stays in the west.
 =======
 
 Every flop is replaced by an ``SDFHx*`` scan flop and stitched into twelve
-chains balanced within one flop, about 930 flops each at LANES = 2, in
-placement order. The QN output of ``SDFH`` inverts, and the data in a
+chains balanced within one flop, about 2,330 flops each at LANES = 2
+(27,956 flops in R17), in placement order. The QN output of ``SDFH`` inverts, and the data in a
 chain alternates polarity from one flop to the next. A chain that passes from
-one clock domain to the other gets a ``DLLx1`` lockup latch, and no chain
+one clock domain to the other gets a ``DLLx1`` lockup latch (which repair
+may size up), and no chain
 ends on the first stage of a synchronizer. In ``shift`` both clocks run at
 10 ns and all clock gates are held open by ``scan_en``. One load takes
-about 9.3 us. The project's scan simulation shifts a pattern through each
+about 23.3 us. The project's scan simulation shifts a pattern through each
 chain of the final netlist.
 
 13 Timing budgets
