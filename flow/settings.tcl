@@ -118,7 +118,11 @@ set power_layers         {M1 M2 M5 M8 M9}
 set tap_distance         25
 set port_buffer          BUFx4_ASAP7_75t_R
 set tie_ports            {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
-set place_density        0.65
+# At 0.65 the placer spread the footprint unit's last stages into the
+# empty foot (R17: stage 33 at x = 384 um, its consumers at 200 to 250 um).
+# Global placements of the same netlist at 0.65, 0.75 and 0.85 took that
+# stage to x = 384, 358 and 329 um and cut the wire length by 7% and 12%.
+set place_density        0.75
 set timing_driven_place  0
 set setup_margin         0
 set max_repair_passes    10
