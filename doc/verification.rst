@@ -573,3 +573,14 @@ control mutants. Four others were proved equivalent and drawn again. The
 three control survivors, numbered 95, 110 and 113, make the changes of
 mutants 95, 108 and 111 in the table above. The write manager's mutant of
 that table is not in this draw.
+
+On the RTL of commit 45acb3c, whose stage 24 add in the footprint unit
+selects its upper half by the lower half's carry, sign-off's mutant check
+drew the same set and gave the same result: 30 of 30 caught, 17 of 20
+control mutants, and survivors 95, 110 and 113. Each of the three is
+equivalent at the ports for every input sequence that the specification
+allows, for the reasons in the table above, so no test can catch it. The
+one for mutant 95 would need a core reset shorter than 8 ``pclk`` cycles,
+which the specification forbids. The other two change state that the
+next frame start sets again (110) or that reaches the same value two
+cycles after the reset (113), before any port can see it.

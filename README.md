@@ -74,7 +74,7 @@ commit 41bb6cd.
 | RTL coverage, lines / branches | 90% / 90% | 99.4% / 99.9% (`scripts/coverage.py`); signoff coverage passes | f2d6965; dc367ef, R16 whole sign-off |
 | Netlist matches the RTL (signoff rtl) | pass | pass on the final netlist; 70 of 84,493 points rest on random cycles | dc367ef, R16 whole sign-off |
 | Equivalence, gate-level bench, structure, grid, placement, parasitics, corners, power | pass | pass (gate-level bench 24 of 24) | dc367ef, R16 whole sign-off |
-| Synthesized instances | about 50,000 (size bar 150,000 without buffers) | 244,371; 222,270 without buffers and ties in the final netlist; 245,487 for the RTL of commit 41bb6cd | 5805a9b; dc367ef, R16 whole sign-off; 41bb6cd, R17 |
+| Synthesized instances | planned 250,000 (size bar 375,000) | 246,093; signoff size passes | 45acb3c, `signoff run --only size` on its synthesis |
 | Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -43.4 ps after the setup repair, -74.7 ps and TNS -2.90 ns legalized (R16); -101.5 ps and TNS -2.01 ns legalized (R17) | 151d54e, R16; f79dc1a, R17 |
 | Setup WNS at SS, func_aged, end of the tree stage | 0 | -112.2 ps, TNS -9.41 ns (R16); -77.7 ps, TNS -2.20 ns (R17) | 151d54e, R16; f79dc1a, R17 |
 | Setup WNS at SS, func_aged, global-route estimate | 0 | -81.4 ps, TNS -2.89 ns after the stage's repairs (R16); -76.5 ps, TNS -0.43 ns (R17) | 151d54e, R16; f79dc1a, R17 |
