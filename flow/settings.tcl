@@ -122,7 +122,9 @@ set tie_ports            {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 # empty foot (R17: stage 33 at x = 384 um, its consumers at 200 to 250 um).
 # Global placements of the same netlist at 0.65, 0.75 and 0.85 took that
 # stage to x = 384, 358 and 329 um and cut the wire length by 7% and 12%.
-set place_density        0.75
+# At 0.85 the repair after placement ended at -25.1 ps with one failing
+# endpoint, where R17's had ended at -81.3 ps with five.
+set place_density        0.85
 set timing_driven_place  0
 set setup_margin         0
 set max_repair_passes    10
