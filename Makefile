@@ -283,6 +283,152 @@ xcheck:
 	XCHECK_OUT=build/xcheck scripts/reset_xcheck.sh
 
 # ------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------
+
+# Every hand-off view and the final run's reports, from the final layout
+# in $(FLOW_DIR), into $(FLOW_DIR)/handoff. The layout's five files are
+# hashed and never made, so a final layout copied from another run builds
+# no stage of the flow, and a changed one builds the hand-off again. Each
+# openroad session loads one corner at three threads, and every step
+# holds one lock, so that even make -j runs one step at a time.
+HANDOFF          := $(FLOW_DIR)/handoff
+HANDOFF_LAYOUT   := $(addprefix $(FLOW_DIR)/6_final.,odb def v spef gds)
+HANDOFF_CORES    := 3
+HANDOFF_SDC      := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+HANDOFF_LOCK     := flock $(FLOW_DIR)/stamps/handoff.lock
+# handoff_run NAME: a step under the lock, its time and peak memory kept in work/NAME.time
+handoff_run      = $(HANDOFF_LOCK) /usr/bin/time -f "%e s %M kB" -o $(HANDOFF)/work/$(1).time nice
+handoff_openroad = BUILD_DIR=$(FLOW_DIR) $(call handoff_run,$(1)) openroad -no_init -exit -threads $(HANDOFF_CORES)
+HANDOFF_CHECK_LEF = python3 scripts/handoff_check_lef.py --def $(FLOW_DIR)/6_final.def \
+                    --settings flow/settings.tcl --ports $(HANDOFF)/work/ports.txt --lef
+
+$(FLOW_DIR)/stamps/handoff_layout: FORCE
+	$(call stamp,$(HANDOFF_LAYOUT))
+	@mkdir -p $(HANDOFF)/work $(HANDOFF)/checks
+
+# Netlists, write_abstract_lef's output, the ports and the supply straps
+$(FLOW_DIR)/stamps/handoff_abstract: $(FLOW_DIR)/stamps/handoff_layout FORCE
+	$(call stamp,$< flow/handoff_abstract.tcl flow/settings.tcl)
+
+$(HANDOFF)/work/abstract.done: $(FLOW_DIR)/stamps/handoff_abstract
+	$(call handoff_openroad,abstract) flow/handoff_abstract.tcl > $(FLOW_DIR)/logs/handoff_abstract.log 2>&1
+	touch $@
+
+# The abstract from write_abstract_lef's, checked. The check must also
+# fail on write_abstract_lef's own output, whose obstructions close the
+# notch and which has no OVERLAP outline.
+$(HANDOFF)/lef/warp_engine.lef: $(HANDOFF)/work/abstract.done scripts/handoff_lef.py scripts/handoff_check_lef.py
+	@mkdir -p $(dir $@)
+	$(call handoff_run,lef) python3 scripts/handoff_lef.py --raw $(HANDOFF)/work/warp_engine.raw.lef \
+	  --def $(FLOW_DIR)/6_final.def --tech $(HANDOFF_TECH_LEF) --ports $(HANDOFF)/work/ports.txt \
+	  --supply $(HANDOFF)/work/supply.txt --out $(HANDOFF)/work/warp_engine.lef
+	if $(HANDOFF_CHECK_LEF) $(HANDOFF)/work/warp_engine.raw.lef > $(HANDOFF)/checks/lef_raw.log 2>&1; then \
+	  echo "handoff: the LEF check passed write_abstract_lef's output"; exit 1; fi
+	$(HANDOFF_CHECK_LEF) $(HANDOFF)/work/warp_engine.lef > $(HANDOFF)/checks/lef.log 2>&1 \
+	  || { cat $(HANDOFF)/checks/lef.log; exit 1; }
+	cp $(HANDOFF)/work/warp_engine.lef $@
+
+# The GDS of the gds rule less the layer of no mask that its DEF reader
+# draws the placement blockages on, one of which covers the notch; then
+# checked: outline, notch and fill
+$(FLOW_DIR)/stamps/handoff_gds: $(FLOW_DIR)/stamps/handoff_layout FORCE
+	$(call stamp,$< $(FLOW_DIR)/klayout.lyt scripts/handoff_gds.py scripts/handoff_lef.py)
+
+$(HANDOFF)/gds/warp_engine.gds: $(FLOW_DIR)/stamps/handoff_gds $(HANDOFF)/work/abstract.done
+	@mkdir -p $(dir $@)
+	$(call handoff_run,gds) python3 scripts/handoff_gds.py --gds $(FLOW_DIR)/6_final.gds --out $@ \
+	  --lyt $(FLOW_DIR)/klayout.lyt --def $(FLOW_DIR)/6_final.def --counts $(HANDOFF)/work/netlist_counts.txt \
+	  > $(HANDOFF)/checks/gds.log 2>&1 || { cat $(HANDOFF)/checks/gds.log; exit 1; }
+
+# The final extraction for each sign-off corner: the kit has one set of
+# rules, and sign-off's own extraction of R16 equalled it.
+$(HANDOFF)/spef/warp_engine_SS.spef.gz: $(FLOW_DIR)/stamps/handoff_layout
+	@mkdir -p $(dir $@)
+	$(call handoff_run,spef) gzip -c $(FLOW_DIR)/6_final.spef > $@.tmp
+	mv $@.tmp $@
+	cp $@ $(HANDOFF)/spef/warp_engine_TT.spef.gz
+	cp $@ $(HANDOFF)/spef/warp_engine_FF.spef.gz
+
+# Timing models (handoff_model.tcl) and reports (handoff_report.tcl),
+# one session a corner and mode
+# handoff_session TASK, CORNER, MODE
+define handoff_session
+$(FLOW_DIR)/stamps/handoff_$(1)_$(2)_$(3): $(FLOW_DIR)/stamps/handoff_layout FORCE
+	$$(call stamp,$$< flow/handoff_load.tcl flow/handoff_$(1).tcl flow/settings.tcl scripts/handoff_liberty.py \
+	  $(HANDOFF_SDC))
+
+$(HANDOFF)/work/$(1)_$(2)_$(3).done: $(FLOW_DIR)/stamps/handoff_$(1)_$(2)_$(3)
+	HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) $$(call handoff_openroad,$(1)_$(2)_$(3)) flow/handoff_$(1).tcl \
+	  > $(FLOW_DIR)/logs/handoff_$(1)_$(2)_$(3).log 2>&1
+	touch $$@
+endef
+
+$(eval $(call handoff_session,model,SS,func))
+$(eval $(call handoff_session,model,TT,func))
+$(eval $(call handoff_session,model,FF,func))
+$(eval $(call handoff_session,model,SS,func_aged))
+$(eval $(call handoff_session,report,SS,func_aged))
+$(eval $(call handoff_session,report,SS,func))
+$(eval $(call handoff_session,report,TT,func))
+$(eval $(call handoff_session,report,FF,func))
+$(eval $(call handoff_session,report,FF,func_aged))
+$(eval $(call handoff_session,report,FF,shift))
+
+HANDOFF_MODELS  := $(foreach s,SS_func TT_func FF_func SS_func_aged,$(HANDOFF)/work/model_$(s).done)
+HANDOFF_REPORTS := $(foreach s,SS_func_aged SS_func TT_func FF_func FF_func_aged FF_shift,$(HANDOFF)/work/report_$(s).done)
+HANDOFF_MODES   := func func_aged shift
+
+# Standalone constraints of each mode, from constraints/ and the
+# registers that the report sessions measured
+$(HANDOFF)/sdc/warp_engine_%.sdc: $(HANDOFF_REPORTS) scripts/handoff_sdc.py $(HANDOFF_SDC)
+	@mkdir -p $(dir $@)
+	$(call handoff_run,sdc_$*) python3 scripts/handoff_sdc.py --mode $* --work $(HANDOFF)/work --out $@ \
+	  --references $(HANDOFF)/work/references_$*.txt --source-id "$$(git describe --always --dirty)"
+
+# Each view read back by the tools
+# handoff_check NAME, CHECK, MODE, INPUTS
+define handoff_check
+$(HANDOFF)/work/check_$(1).done: $(4) $(HANDOFF)/work/abstract.done flow/handoff_check.tcl
+	HANDOFF_CHECK=$(2) HANDOFF_MODE=$(3) $$(call handoff_openroad,check_$(1)) flow/handoff_check.tcl \
+	  > $(HANDOFF)/checks/$(1).log 2>&1 || { grep "^CHECK FAIL\|Error" $(HANDOFF)/checks/$(1).log; exit 1; }
+	touch $$@
+endef
+
+$(eval $(call handoff_check,lef_overlap,lef_overlap,,$(HANDOFF)/lef/warp_engine.lef))
+$(eval $(call handoff_check,lef_kit,lef_kit,,$(HANDOFF)/lef/warp_engine.lef))
+$(eval $(call handoff_check,lib,lib,,$(HANDOFF_MODELS)))
+$(eval $(call handoff_check,pg_netlist,pg_netlist,,))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check,sdc_$(mode),sdc,$(mode),\
+  $(HANDOFF)/sdc/warp_engine_$(mode).sdc $(HANDOFF)/spef/warp_engine_SS.spef.gz)))
+
+# The clock tree check of make signoff (scripts/check_clock_tree.py),
+# which the hand-off quotes and does not run again
+HANDOFF_CLOCK_TREE := $(OWN_CHECKS)/clock_tree.log
+
+$(HANDOFF)/reports/clock_tree_check.log: $(FLOW_DIR)/stamps/handoff_layout FORCE
+	@mkdir -p $(dir $@)
+	@test -s $(HANDOFF_CLOCK_TREE) || { echo "handoff: no $(HANDOFF_CLOCK_TREE); make signoff writes it"; exit 1; }
+	@test $(HANDOFF_CLOCK_TREE) -nt $(FLOW_DIR)/6_final.odb \
+	  || { echo "handoff: $(HANDOFF_CLOCK_TREE) is older than the final layout"; exit 1; }
+	cp -p $(HANDOFF_CLOCK_TREE) $@
+
+HANDOFF_VIEWS := $(HANDOFF)/gds/warp_engine.gds $(HANDOFF)/lef/warp_engine.lef \
+                 $(HANDOFF)/spef/warp_engine_SS.spef.gz $(HANDOFF_MODELS) $(HANDOFF_REPORTS) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/warp_engine_$(mode).sdc) \
+                 $(foreach check,lef_overlap lef_kit lib pg_netlist $(addprefix sdc_,$(HANDOFF_MODES)),$(HANDOFF)/work/check_$(check).done)
+
+# The one-page summary, with the checks that compare views
+$(HANDOFF)/work/summary.done: $(HANDOFF)/reports/clock_tree_check.log $(HANDOFF_VIEWS) scripts/handoff_summary.py
+	python3 scripts/handoff_summary.py --handoff $(HANDOFF) --flow $(FLOW_DIR) --out $(HANDOFF)/summary.txt
+	touch $@
+
+.PHONY: handoff
+handoff: $(HANDOFF)/reports/clock_tree_check.log $(HANDOFF)/work/summary.done
+	@cat $(HANDOFF)/summary.txt
+
+# ------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------
 

@@ -513,3 +513,90 @@ whole CI run took 30 minutes then, 23 minutes for commit 4b2b0ea and 25.5
 minutes for commit 116c12a and 25.7 minutes for commit 88cd91e, whose
 clean-clone runs passed with an empty HOME while flow runs shared the
 machine.
+
+6 Hand-off
+==========
+
+``make handoff`` builds the hand-off views and the final run's reports
+into ``build/flow/rtl/handoff/``. It reads the final layout as it stands,
+``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds`` with the
+``klayout.lyt`` of the ``gds`` rule, and hashes these files instead of
+making them, so a final layout copied from another run builds no stage of
+the flow. The clock tree check of ``make signoff``
+(``build/own_checks/clock_tree.log``) must be there and newer than the
+layout; it is quoted, not run again. Each openroad session loads one corner
+at three threads, and every step holds one lock, so one step runs at a time
+even under ``make -j``.
+
+=============================== ==================================================
+File                            Made by
+=============================== ==================================================
+``gds/warp_engine.gds``         ``scripts/handoff_gds.py``: ``6_final.gds`` less
+                                the layer of no mask (31/0) on which the DEF
+                                reader draws the placement blockages, one of
+                                them over the whole notch; then checked for one
+                                top cell, the L on 235/0, no shape in the notch
+                                and every filler, decap and tap
+``lef/warp_engine.lef``         ``scripts/handoff_lef.py``: the signal pins of
+                                ``write_abstract_lef``, VDD and VSS on their M9
+                                and M8 straps, obstructions over the L on M1 to
+                                M9 with each pin cut out, and the L as an
+                                OVERLAP polygon, last
+``lib/warp_engine_C_M.lib``     ``flow/handoff_model.tcl``: ``write_timing_model``
+                                at SS, TT and FF in ``func`` and at SS in
+                                ``func_aged``, with ``set_driving_cell`` held
+                                back, and VDD and VSS made ``pg_pin`` groups
+``netlist/warp_engine.v``,      ``flow/handoff_abstract.tcl``: ``write_verilog``
+``warp_engine.pg.v``            without the cells that have no signal pin, the
+                                second with supply pins
+``spef/warp_engine_C.spef.gz``  ``6_final.spef`` for SS, TT and FF
+``sdc/warp_engine_M.sdc``       ``scripts/handoff_sdc.py``: the mode's files of
+                                ``constraints/`` inlined, each
+                                ``at_mean_arrival`` replaced by its register
+``reports/``                    ``flow/handoff_report.tcl``: slack by path group,
+                                the worst paths, transition and capacitance,
+                                clock latency and skew
+``summary.txt``, ``checks.txt`` ``scripts/handoff_summary.py``: one page of the
+                                figures, and every check
+=============================== ==================================================
+
+``write_timing_model`` moves every ``set_timing_derate`` aside while it
+builds a model, so the models hold no OCV derate, and one written with the
+``func_aged`` constraints equals the ``func`` one byte for byte. The aged
+model is written from copies of the SS libraries whose cell delay tables
+are scaled by 1.04 (1.092 / 1.05 on cells, 1.144 / 1.10 on the SRAMs), read
+for max analysis only, under the ``func`` constraints. The report sessions
+read the SEQ libraries as sign-off reads them, with the open gate's
+condition taken off the ICG cells' clock arc, so that ``shift`` times the
+registers behind the clock gates.
+
+The port budgets count from the mean clock arrival at the registers, which
+sign-off's ``at_mean_arrival`` turns into a reference register with one
+corner loaded. The standalone SDC names one register for all corners, the
+one nearest the mean at every corner, as ``at_mean_arrival`` ranks them with
+several corners loaded.
+
+Every view is read back: the LEF with the kit's technology as it is and with
+its OVERLAP layer restored, each model, both netlists linked, each SDC on the
+netlist with no message, and the SPEF on the netlist with every driver
+annotated. The LEF check (``scripts/handoff_check_lef.py``) must also fail
+on ``write_abstract_lef``'s own output. The summary compares the standalone
+SDC with the constraints that the report sessions held, the aged model's
+delays with the ``func`` model's, and the aged libraries' setup with that of
+``func_aged``, and the target fails when any check fails.
+
+On R16's final layout the target took 40 minutes at three threads, at most
+4.8 GB: the six report sessions about 4 minutes each, the four model
+sessions about 3, the abstract and netlists 1, the read-back checks 3 (2 of
+them the SPEF on the netlist), the GDS and the SPEF half a minute each. A
+second run with nothing changed only hashes the layout. Its figures equal
+sign-off's: setup -94.7 ps at SS in ``func_aged`` (71 endpoints), hold
+-8.9, -9.9 and -8.9 ps at FF in the three modes, 109 data pins over the
+slew limit at SS.
+
+For the SoC: the kit's technology LEF has its OVERLAP layer commented out,
+so the outline reads only where the SoC defines it; the SRAMs' Liberty has
+no supply pins, so a timing tool warns on the macros' VDD and VSS in the
+netlist with supply pins; and the models hold no OCV derate (the aged one
+holds the aging alone), so the SoC's constraints must derate the block's
+arcs, whose setup and hold checks a -cell_delay derate does not reach.
