@@ -421,7 +421,8 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/warp_engine.gds $(HANDOFF)/lef/warp_engine.lef \
 
 # The one-page summary, with the checks that compare views
 $(HANDOFF)/work/summary.done: $(HANDOFF)/reports/clock_tree_check.log $(HANDOFF_VIEWS) scripts/handoff_summary.py
-	python3 scripts/handoff_summary.py --handoff $(HANDOFF) --flow $(FLOW_DIR) --out $(HANDOFF)/summary.txt
+	$(call handoff_run,summary) python3 scripts/handoff_summary.py --handoff $(HANDOFF) --flow $(FLOW_DIR) \
+	  --out $(HANDOFF)/summary.txt
 	touch $@
 
 .PHONY: handoff
