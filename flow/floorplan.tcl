@@ -50,7 +50,11 @@ set planned_area [expr {($cell_area * (1.0 + $repair_growth) + $macro_area) / $t
 set m $core_margin
 set height [expr {(5.0 * $m + sqrt(25.0 * $m * $m - 4.8 * (4.0 * $m * $m - $planned_area))) / 2.4}]
 
-set height  [expr {ceil($height / $die_grid) * $die_grid}]
+set planned_height [expr {ceil($height / $die_grid) * $die_grid}]
+
+# The outline was frozen with the RTL, and integration reserves it. The
+# planned size is only reported beside it.
+set height  $frozen_die_height
 set width   [expr {ceil($aspect_ratio * $height / $die_grid) * $die_grid}]
 set notch_x [expr {round((1.0 - $notch_width) * $width / $die_grid) * $die_grid}]
 set notch_y [expr {round((1.0 - $notch_height) * $height / $die_grid) * $die_grid}]
@@ -92,6 +96,7 @@ puts $report [format "%-26s %12d" "flops"                  $flop_count]
 puts $report [format "%-26s %12.1f um2" "cell area, scan netlist" $cell_area]
 puts $report [format "%-26s %12.1f um2" "macro area"           $macro_area]
 puts $report [format "%-26s %12.1f um2" "planned core area"    $planned_area]
+puts $report [format "%-26s %12.2f um" "planned die height"    $planned_height]
 puts $report [format "%-26s %12.2f um" "die width"             $width]
 puts $report [format "%-26s %12.2f um" "die height"            $height]
 puts $report [format "%-26s %12.2f um" "notch x"               $notch_x]

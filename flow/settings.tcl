@@ -35,6 +35,12 @@ set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 # of it hold buffers on the scan paths and slew repair buffers
 set target_utilization   0.54
 set repair_growth        0.22
+
+# Outline frozen with the RTL: 406.08 x 270.54 um (109,860 um2), which the
+# specification's limits hold between 104,000 and 110,000 um2. The
+# carry-select add of commit 45acb3c alone would have grown the planned
+# die to 407.16 x 271.08 um.
+set frozen_die_height    270.54
 set aspect_ratio         1.5
 set notch_width          0.4
 set notch_height         0.5
