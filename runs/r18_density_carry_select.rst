@@ -1,0 +1,151 @@
+.. ------------------------------------------------------------------
+.. r18_density_carry_select.rst
+.. Placement density, carry-select add and scan enable tree
+.. ------------------------------------------------------------------
+
+=========================================================
+R18 Placement density, carry-select add, scan enable tree
+=========================================================
+
+R18 and R19 run the RTL of commit 45acb3c. Against R17 they change the
+following, each for a cause that R16's sign-off or R17's reports showed.
+
+* The 28-bit add of the footprint unit's stage 24 selects its upper half
+  by the lower half's carry (commit 45acb3c).
+* Global placement targets a density of 0.85 instead of 0.65 (commit
+  be67799).
+* The scan enable tree is rebuilt by location after placement, and every
+  electrical repair after placement runs with ``scan_en`` free (commit
+  b53ad97).
+* The trunk slew target of the tree stage is 40 ps, derived from R16's
+  routed slew (commit b53ad97).
+* Clock delays at global route stay within the hold room of the
+  register's data inputs (commit f126ed8).
+* The repair and route on the routed database run in the chain to the
+  final layout, and route only what the repair changed (commit 070119a).
+
+R18 ran with the die that the floorplan computed from the new netlist,
+407.16 x 271.08 um (110,373 um2), which is above the specification's die
+area limit of 110,000 um2. Commit b5cd975 freezes the outline at
+406.08 x 270.54 um, and R19 repeats the run on it. R18 went on through
+the tree stage and global route as an early look at the same flow.
+
+Footprint unit
+==============
+
+R17's failing endpoints were all in the footprint unit. Its registers lay
+from x = 79 to 337 um (10th to 90th percentile), and the unit's pipeline
+ran from the inner corner west to x = 60 um (stage 22), back east through
+stage 24 (x = 238 um) and the foot (stages 25 to 27, x = 306 to 318 um) to
+stage 33 at x = 382 um, and back again to its consumers at x = 200 to
+250 um. The two worst paths had a register far from the logic before it.
+
+* ``s23_d_high_sum`` to ``s24_d[33]`` (-101.5 ps after detailed
+  placement). The add mapped to a prefix network followed by a ripple of
+  13 ``MAJx2``, whose logic alone arrived at 840.8 ps against 881.0 ps
+  required. The register lay 36.3 um from the cell before it and 138.9 um
+  from the start of the path.
+* ``s33_minor_length`` to ``n_pipe[17][1]`` (-53.9 ps there, -76.5 ps at
+  global route). Seven buffers carried the last 135.9 um.
+
+Global placement pulled the unit's last stages into the foot because at a
+target density of 0.65 the placer spreads cells into every free bin, and
+the foot was nearly empty. Global placements of the same netlist at 0.65,
+0.75 and 0.85 are compared below. Each was followed by the electrical
+repair alone, with ideal clocks, at SS in ``func_aged``.
+
+=========================================== ========== ========== ==========
+Global placement trial                      0.65       0.75       0.85
+=========================================== ========== ========== ==========
+Half-perimeter wire length (relative)       1.00       0.93       0.88
+``s33_minor_length``, median x              384.1 um   358.1 um   329.2 um
+Footprint unit, worst and total slack       -435 ps,   -388 ps,   -375 ps,
+                                            -206 ns    -176 ns    -140 ns
+Fill unit, worst and total slack            -53 ps,    -217 ps,   -165 ps,
+                                            -0.6 ns    -152 ns    -41 ns
+All units, total slack                      -324 ns    -414 ns    -278 ns
+=========================================== ========== ========== ==========
+
+The trial at 0.85 was carried through the repair after placement at five
+threads. It ended at -25.1 ps with one failing endpoint, where R17 had
+ended at -81.3 ps with five. A run at 0.75 and eight threads was still in
+its first setup repair after 38 minutes and was stopped. R18 then ran at
+0.85 and repeated the trial's figures exactly.
+
+The two endpoints of R17 after detailed placement are given below.
+
+=================================== ============================ ============================
+Endpoint                            R17                          R18
+=================================== ============================ ============================
+``s24_d[33]``                       -101.5 ps, 27 cells,         +4.1 ps, 21 cells,
+                                    start 138.9 um away,         start 4.3 um away,
+                                    last cell 36.3 um away       last cell 36.0 um away
+``n_pipe[17][1]``                   -53.9 ps, 31 cells,          +41.3 ps, 24 cells,
+                                    start 135.9 um away,         start 58.5 um away,
+                                    last cell 16.3 um away       last cell 26.9 um away
+=================================== ============================ ============================
+
+The unit's registers now lie from x = 126 to 282 um and y = 108 to 171 um
+(10th to 90th percentile), against 79 to 337 um and 98 to 189 um in R17.
+
+Timing-driven global placement was tried once more, at four threads, with
+its weights renewed at overflows of 0.49, 0.29 and 0.15. Its first
+renewal ran the resizer's ``repair_design`` over the whole netlist in 6
+minutes (14,440 buffers), and the rebuffering of every driver that
+follows it had not ended after 35 minutes, so the trial was stopped.
+
+Placement
+=========
+
+The repair after placement added 11,270 buffers for slew and gave 4,246
+cells their SLVT flavor, and detailed placement moved cells by 0.3 um on
+average and 18.4 um at most.
+
+============================= ===================== =====================
+Step at SS, ``func_aged``     R17                   R18
+============================= ===================== =====================
+Electrical repair             n/r                   -450.2 ps, -278 ns
+Setup repair after placement  -81.3 ps, 5 ep        -25.1 ps, 1 ep
+Detailed placement            -101.5 ps, -2.01 ns   -62.0 ps, -3.12 ns
+============================= ===================== =====================
+
+The worst path after detailed placement runs in lane 0, from
+``window_left_before[1]``, a probe register loaded from the dispatcher
+and placed at (114, 98) um beside it, through 35 cells to
+``bank_address[25]`` at the lane's banks, 185 um away. The footprint
+unit's worst is -23.9 ps.
+
+Scan enable tree
+================
+
+``scan_stitch.tcl`` replaced the 902 name-grouped buffers with 1,748 leaf
+and 110 trunk buffers, each feeding at most 16 pins
+(``reports/scan_enable.txt``). The leaf nets span 7.5 um at the median
+and 59.3 um at worst.
+
+On R16's layout the worst slew net in the dispatcher's storage,
+``scan_enable_leaf_319_net``, had pins across 51 um in x and 2 um in y,
+and its global route already held guides along about 122 um of M3 and
+68 um of M2, so the detour was the global router's. Guides over a 65 x 25 um window
+of the dispatcher's storage cover 25,073 um2 on M2, 19,981 on M3 and
+10,645 on M4, against 16,897, 9,597 and 2,140 um2 over a window of the
+same size at x = 150 to 215 um, y = 200 to 225 um, in the west leg. The storage is a dense block of flops and read
+multiplexers, so its horizontal layers are crowded and a net that timing
+does not favour is sent round. The tree by location gives such nets a
+few um each.
+
+Repair on the routed database
+=============================
+
+The new repair stage ran on R16's routed database (``5_3_eco.odb``) as a
+trial, at three threads. It found 149 slew misses at its 10 ps margin,
+added 112 slew buffers and 2 hold buffers, and took hold at SS from
+-15.6 to +21.1 ps and at FF from -8.9 to +5.9 ps, with setup unchanged
+(-48.4 ps at SS in ``func``). Legalization moved 629 cells, and with their
+neighbours 4,303 nets lost their wires. The route stage then stopped in
+its first pass with DRT-1231 on the SE pin of ``u_footprint.v_pipe[8]``,
+a net that the repair had not touched. The stage took up the nets within
+2 um of the changes and the named cell, and its second route was in its
+first pass (20% with 17,982 violations, 31.6 GB, at four threads) when it
+was stopped to free the machine for R19. Whether the route converges, and
+its setup cost, are still to be measured.

@@ -117,6 +117,7 @@ kit that the flow installs.
 | `make synth` | ORFS synthesis into `build/flow/rtl/` |
 | `make place` | the project's stages through detailed placement |
 | `make global-route`, `make route`, `make route-eco`, `make final`, `make gds`, `make views` | clock trees, routing, threshold swaps, the repair on the routed database, final reports, GDS and views |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) and the final run's reports from the final layout, each read back (`doc/flow.rst`, section 6) |
 | `make signoff` | the sign-off run and, beside it, the project's own checks on the final layout (`SIGNOFF_FLAGS` passes --record; run whole on R16) |
 | `make scan-shift` | random bits through every chain of the stitched netlist (Icarus) |
 | `python3 scripts/coverage.py` | RTL line and branch coverage over every bench run |
