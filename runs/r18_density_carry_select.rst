@@ -149,3 +149,78 @@ a net that the repair had not touched. The stage took up the nets within
 first pass (20% with 17,982 violations, 31.6 GB, at four threads) when it
 was stopped to free the machine for R19. Whether the route converges, and
 its setup cost, are still to be measured.
+
+R19 on the frozen outline
+=========================
+
+R19 runs commit b5cd975 from the floorplan on, in a build folder of its
+own at the flow's thread counts. Its placement differs from R18's only
+through the 1.08 um smaller die.
+
+============================= ===================== ===================== =====================
+Step at SS, ``func_aged``     R17                   R18                   R19
+============================= ===================== ===================== =====================
+Setup repair after placement  -81.3 ps, 5 ep        -25.1 ps, 1 ep        -29.0 ps, 1 ep
+Detailed placement            -101.5 ps, -2.01 ns   -62.0 ps, -3.12 ns    -56.5 ps, -2.52 ns
+Tree built                    -127.4 ps, -28.6 ns   -106.6 ps, -49.3 ns   n/r
+Tree stage, legalized         -77.7 ps, -2.20 ns    -47.4 ps, -9.36 ns    -57.6 ps, -9.20 ns
+============================= ===================== ===================== =====================
+
+On R19's detailed placement ``s24_d[33]`` has +47.0 ps (its start 21.0 um
+away, the cell before it 15.6 um) and ``n_pipe[17][1]`` +40.9 ps (start
+59.2 um away). The tree stage of R19 reports a mean ``clk`` latency of
+427.3 ps at SS with 26.5 ps of skew, and its worst estimated clock slew is
+54.0 ps, at the input of a ``pclk`` trunk buffer, above the 40 ps target.
+
+Growth by stage
+===============
+
+The slack files now count the cells after each step. In R18's tree stage
+the cell area went from 35,317 um2 with the tree built to 36,002 um2 after
+the electrical repair (6,698 buffers), 37,356 um2 after hold repair
+(18,586 hold buffers, 1,354 um2) and 37,393 um2 at the end, 14.1% over
+the scan netlist's 32,782 um2. At global route the electrical repair
+added 5,781 buffers for 3,989 slew misses (R17: 4,941 for 2,975), and the
+cell area reached 38,231 um2 after the clock delays, 16.6% over the scan
+netlist, against the 22% that the outline allows.
+
+Global route of R18
+===================
+
+R18's global route had no overflow. Its wire length was 2.06 m against
+R17's 2.16 m, and the usage of the routing resources 21.8% against
+23.4%. Its slack file is compared below with R17's at SS in
+``func_aged``.
+
+============================= ===================== =====================
+Step at global route          R17                   R18
+============================= ===================== =====================
+Global route                  -85.9 ps, -10.2 ns    -45.0 ps, -15.7 ns
+Electrical repair             -85.9 ps, -15.8 ns    -89.4 ps, -27.7 ns
+Setup repair                  -90.6 ps, -3.27 ns    -47.7 ps, -2.34 ns
+Legalized                     -91.8 ps, -5.51 ns    -67.8 ps, -9.08 ns
+Second electrical repair      -91.8 ps, -6.49 ns    -77.3 ps, -14.9 ns
+Legalized                     -91.8 ps, -6.75 ns    -92.2 ps, -20.0 ns
+Clock delays                  -76.5 ps, -0.43 ns    -233.9 ps, -17.3 ns
+============================= ===================== =====================
+
+Legalization at the higher density costs setup at each step (20 and
+15 ps here), where it cost R17 1 ps. The clock delay stage placed 1,884
+delays in three rounds and held 698 registers back by their hold room,
+but the worst path after it is an AXI read data input. In that session
+the port budgets count from ``u_footprint.s31_a_u[1]``, the register
+that ``at_mean_arrival`` takes for the mean arrival, whose clock arrives
+at 539.0 ps at SS. The path from ``axi_rd_rdata[75]`` to
+``u_read.skid_data[0][75]`` then carries six hold buffers of the tree
+stage (BUFx2, 59 to 104 ps each at SS) and arrives at 1,574.5 ps, 233.9
+ps late. Why the tree stage put six hold buffers on a port input, and
+how far the delays moved the mean arrival that the port budgets follow,
+is the next thing to read on R19's global route.
+
+What was not done
+=================
+
+R19's global route was running when the work stopped, and neither run
+was routed in detail. The repair and route on the routed database have
+run only as the trial on R16's database described above, without a
+finished route.

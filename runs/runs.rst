@@ -31,6 +31,8 @@ R14   697b74c   global route          -142.0     -13.6      +14.1  0          n/
 R15   13a6a9c   detailed route, stop  -107.7     -5.06      +9.0   0          4,492 36,269
 R16   151d54e   GDS, views, sign-off  -94.7      -1.26      -17.7  0          0     36,269
 R17   f79dc1a   global route          -76.5      -0.43      +9.3   0          n/r   36,436
+R18   be67799   global route, delays  -233.9     -17.3      -36.3  0          n/r   36,530
+R19   b5cd975   tree stage            -57.6      -9.20      -23.0  n/r        n/r   36,530
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
 R02a uses the platform's adder map and R02b and R03 do not. R03 is the
@@ -90,6 +92,16 @@ and the write manager's canvas copy, and the flow of commit f79dc1a, with
 a second setup repair in the tree stage, a trunk slew target of 42 ps and
 an outline for 22% of repair growth. Its figures are read as R14's, at
 the end of the hold stage at global route.
+
+R18 runs the RTL of commit 45acb3c, with the carry-select add in the
+footprint unit, and the flow of commit be67799, with a placement density
+of 0.85, the scan enable tree by location, clock delays bounded by hold
+room and a trunk slew target of 40 ps. Its die, computed from the new
+netlist, was 407.16 x 271.08 um, above the die area limit, so its figures
+are read after the clock delays at global route, where it was left. R19
+repeats it on the frozen outline with commit b5cd975 and had reached the
+end of the tree stage. Both are recorded in
+``runs/r18_density_carry_select.rst``.
 
 ``runs/signoff.csv`` holds the main figures of R16's whole sign-off run,
 written by ``signoff run --record``. The record check of a later run

@@ -22,40 +22,45 @@ edge, lane 1's on the west edge and the two output buffers in the foot.
 
 The block is **not signed off**. The RTL was frozen at commit 5805a9b, and
 from there on an RTL change needs a reason from a report, a review or a
-failing test. One change has been made since, in commit 41bb6cd, for the
-two worst setup paths of R16's sign-off timing report: the dispatcher now
-keeps its two oldest queue entries in registers and counts each lane's
-probes itself (dispatcher read row to lane 1's `probe_last`, -94.7 ps at
-SS in `func_aged`), and the write manager keeps a registered copy of the
-canvas (active canvas to the write row address, -61.4 ps).
+failing test. Two changes have been made since, each for a setup path of
+a timing report. In commit 41bb6cd the dispatcher keeps its two oldest
+queue entries in registers and counts each lane's probes itself, and the
+write manager keeps a registered copy of the canvas (R16's two worst
+paths, -94.7 ps and -61.4 ps at SS in `func_aged`). In commit 45acb3c the
+footprint unit's stage 24 add selects its upper half by the lower half's
+carry, because as one 28-bit add it mapped to a ripple of 13 majority
+gates whose logic alone arrived at 840.8 ps of the 881.0 ps allowed (R17).
 
 The latest whole sign-off is that of R16, the frozen RTL with the flow of
 commit 151d54e, run by `make signoff` from a clean clone of commit dc367ef.
-It ended in SIGNOFF FAIL with 23 checks passed. The IR check failed only
-on its pending row, since the static drop now meets the limit (1.27% on
-VDD, 1.65% on VSS), and the row has been removed. Three checks are open.
-Setup misses at SS by 94.7 ps in `func_aged` (71 endpoints, TNS -1.26 ns)
-and by 48.4 ps in `func`, hold misses at one scan input by 17.7 ps, 109
-pins are over the data slew limit at SS, and the netlist is about four
-times the planned size. Of the project's own checks, the scan shift
-simulation and the four-state reset check pass. The clock tree check
-fails on the routed trunk slew (57.3 ps at FF, 54.5 ps at SS) and on the
-tree layers, and the floorplan check fails on 59.2% utilization of the L
-against 54% +/- 5. The misses are listed in `signoff/pending`.
+It ended in SIGNOFF FAIL with 23 checks passed. Setup missed at SS by
+94.7 ps in `func_aged`, hold by 17.7 ps at one scan input, and 109 pins
+were over the data slew limit at SS. The clock tree check failed on the
+routed trunk slew (57.3 ps at FF) and on the tree layers, and the
+floorplan check on 59.2% utilization of the L. The size check now passes
+under the corrected planned size. The open items are listed in
+`signoff/pending`.
 
-The flow at this commit differs from R16's in three places. The tree
-stage repairs setup once more after its last slew repair, which on R16's
-trees gave -71.3 ps instead of -112.2 ps. The clock trunk's slew target
-is 42 ps instead of 48 ps. The outline allows 22% of repair growth
-instead of 10%, so the die is 406.08 x 270.54 um instead of
-387.18 x 258.12 um. R17 runs this commit's RTL and flow, and it has
-reached the end of global route at -76.5 ps (TNS -0.43 ns) at SS in
-`func_aged`, with hold met and no overflow, against R16's -81.4 ps and
--2.89 ns (`runs/r17_dispatcher_heads_outline.rst`). Every failing endpoint
-is now in the footprint unit, on paths that end in a long wire to a
-register placed far from its logic. A trial of the new RTL on R16's
-smaller outline, at four threads from the tree stage on, had reached
--4.3 ps at the same point (R17's record).
+The flow of commit b5cd975 changes the causes of those misses. Global
+placement targets a density of 0.85 instead of 0.65, which keeps the
+footprint unit's pipeline out of the empty foot. The scan enable tree is
+rebuilt by location after placement, and every electrical repair runs
+with `scan_en` free, so the tree is repaired on the routes too. Clock
+delays at global route stay within the hold room of their registers, the
+trunk slew target is derived from R16's routed slew (40 ps), and the
+repair on the routed database and a route of only the nets it changed
+run in every build. The outline is frozen at 406.08 x 270.54 um.
+
+R19 runs commit b5cd975 and has reached the end of the tree stage at
+-57.6 ps (TNS -9.20 ns) at SS in `func_aged`, after -56.5 ps at detailed
+placement, where R17 had -101.5 ps. The footprint unit's two worst paths
+of R17 now have +47.0 and +40.9 ps after placement. R18, the same flow on
+the outline that the floorplan computed before it was frozen (just above
+the die area limit), reached global route with no overflow. There its
+clock delays left an AXI read data input 233.9 ps short: the path carries
+six hold buffers from the tree stage, and the port budgets count from a
+register whose clock arrives at 539.0 ps. That is the next item to read
+on R19's global route (`runs/r18_density_carry_select.rst`).
 
 ## Targets and measured results
 
@@ -75,12 +80,13 @@ commit 41bb6cd.
 | Netlist matches the RTL (signoff rtl) | pass | pass on the final netlist; 70 of 84,493 points rest on random cycles | dc367ef, R16 whole sign-off |
 | Equivalence, gate-level bench, structure, grid, placement, parasitics, corners, power | pass | pass (gate-level bench 24 of 24) | dc367ef, R16 whole sign-off |
 | Synthesized instances | planned 250,000 (size bar 375,000) | 246,093; signoff size passes | 45acb3c, `signoff run --only size` on its synthesis |
-| Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -43.4 ps after the setup repair, -74.7 ps and TNS -2.90 ns legalized (R16); -101.5 ps and TNS -2.01 ns legalized (R17) | 151d54e, R16; f79dc1a, R17 |
-| Setup WNS at SS, func_aged, end of the tree stage | 0 | -112.2 ps, TNS -9.41 ns (R16); -77.7 ps, TNS -2.20 ns (R17) | 151d54e, R16; f79dc1a, R17 |
-| Setup WNS at SS, func_aged, global-route estimate | 0 | -81.4 ps, TNS -2.89 ns after the stage's repairs (R16); -76.5 ps, TNS -0.43 ns (R17) | 151d54e, R16; f79dc1a, R17 |
+| Setup WNS at SS, func_aged, placed and repaired | within 47 ps of 0 | -43.4 ps after the setup repair, -74.7 ps and TNS -2.90 ns legalized (R16); -101.5 ps and TNS -2.01 ns legalized (R17); -29.0 ps after the setup repair, -56.5 ps and TNS -2.52 ns legalized (R19) | 151d54e, R16; f79dc1a, R17; b5cd975, R19 |
+| Setup WNS at SS, func_aged, end of the tree stage | 0 | -112.2 ps, TNS -9.41 ns (R16); -77.7 ps, TNS -2.20 ns (R17); -57.6 ps, TNS -9.20 ns (R19) | 151d54e, R16; f79dc1a, R17; b5cd975, R19 |
+| Setup WNS at SS, func_aged, global-route estimate | 0 | -81.4 ps, TNS -2.89 ns after the stage's repairs (R16); -76.5 ps, TNS -0.43 ns (R17); -92.2 ps before the clock delays and -233.9 ps after them, on an AXI read input (R18, outline above the limit) | 151d54e, R16; f79dc1a, R17; be67799, R18 |
 | Setup WNS at SS, func_aged, routed and extracted | 0 | -94.7 ps, 71 endpoints, TNS -1.26 ns (after 1,520 threshold swaps); -48.4 ps in func, 5 endpoints | dc367ef, R16 whole sign-off |
 | Hold WNS, routed and extracted | 0 | -17.7 ps at SS in func_aged, -9.9 ps at FF, at one endpoint (the scan input of lane 1's `probe_u[24]`) in every mode | dc367ef, R16 whole sign-off |
 | SLVT share of instances | at most 32% | 9.8% after the threshold swaps (31,174 of 319,664) | 151d54e, R16 |
+| Die area of the L's bounding box | 104,000 to 110,000 um2 | 109,860 um2 (406.08 x 270.54 um, frozen) | b5cd975, R19 floorplan |
 | Utilization of the L | 54% | 59.2% on the final layout, fillers and decaps aside (`scripts/check_floorplan.py`), over the 5-point tolerance | dc367ef, R16 whole sign-off |
 | Scan chains | 12, balanced within one flop | 12 of 2,309 or 2,310 flops, one lockup latch; shift simulation passes on the final netlist, 12 of 12 chains | dc367ef, R16 whole sign-off |
 | Clock skew | 80 ps | 79.8 ps worst, every corner and mode (`scripts/check_clock_tree.py`) | dc367ef, R16 whole sign-off |
@@ -95,8 +101,8 @@ commit 41bb6cd.
 | DRC | no class of error beyond a stock block's | pass in the 203 of 1,014 windows drawn (signoff drc) | dc367ef, R16 whole sign-off |
 
 Also measured: the four-state reset check passes (dc367ef, R16 whole sign-off),
-`scripts/check_floorplan.py --chains 12 --planned` passes on R17's stitched
-DEF (f79dc1a), signoff's early checks pass on the stitched database (CI
+`scripts/check_floorplan.py --chains 12 --planned` passes on R19's stitched
+DEF (54.7% of the L with the repair allowance, b5cd975), signoff's early checks pass on the stitched database (CI
 runs them on every landing), and the lock check passes in the main
 checkout (`signoff run --only lock`), since the clean clone of R16's run
 had no lock beside it.
