@@ -213,9 +213,25 @@ that ``at_mean_arrival`` takes for the mean arrival, whose clock arrives
 at 539.0 ps at SS. The path from ``axi_rd_rdata[75]`` to
 ``u_read.skid_data[0][75]`` then carries six hold buffers of the tree
 stage (BUFx2, 59 to 104 ps each at SS) and arrives at 1,574.5 ps, 233.9
-ps late. Why the tree stage put six hold buffers on a port input, and
-how far the delays moved the mean arrival that the port budgets follow,
-is the next thing to read on R19's global route.
+ps late. The clock delay report gives that register -42.0 ps before the first
+round, -138.7 ps before the second and -223.8 ps before the third, and
+its own clock was not delayed (no room). Hold buffers on the AXI inputs
+are not new: R16's final layout had four or five on 252 of its 317 AXI
+and APB inputs, and R18's tree stage put four to six on 255. What differs
+is where they stand: from the pin to the first cell that is not a
+buffer, the chain of ``axi_rd_rdata[75]`` runs 217.4 um (Manhattan, cell
+to cell) here against 42.0 um on R16's final layout, and that of
+``axi_wr_bresp[0]`` 122.0 um against 3.7 um, while ``axi_rd_rdata[10]``
+and ``[200]`` run 22.8 to 42.3 um in both. Their chain on ``axi_rd_rdata[75]`` runs back and
+forth between x = 100 to 112 um and x = 125 to 130 um, so that each BUFx2
+drives 12 to 30 um of wire, and the legalization of the clock delay
+rounds moved four of them a further 8 to 12 um west (7.8 to 12.4 um). At a placement
+density of 0.85 the free sites near the pins are few, so the cells added
+after placement (hold buffers, clock delays, repair buffers) are pushed
+away from the pins they serve. The next run must leave room beside the
+port registers and the pins for the hold buffers of their inputs, and the
+clock delay rounds must not displace the cells of failing port paths.
+R19's global route will show the same stage on the frozen outline.
 
 What was not done
 =================

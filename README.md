@@ -57,10 +57,11 @@ placement, where R17 had -101.5 ps. The footprint unit's two worst paths
 of R17 now have +47.0 and +40.9 ps after placement. R18, the same flow on
 the outline that the floorplan computed before it was frozen (just above
 the die area limit), reached global route with no overflow. There its
-clock delays left an AXI read data input 233.9 ps short: the path carries
-six hold buffers from the tree stage, and the port budgets count from a
-register whose clock arrives at 539.0 ps. That is the next item to read
-on R19's global route (`runs/r18_density_carry_select.rst`).
+clock delays left an AXI read data input 233.9 ps short. The input's six
+hold buffers from the tree stage stand 12 to 30 um apart, since at this
+density few sites are free near the pins, and the legalization of the
+delays pushed them further away. Room beside the pins and port registers
+for those buffers is the next change (`runs/r18_density_carry_select.rst`).
 
 ## Targets and measured results
 
