@@ -233,6 +233,12 @@ port registers and the pins for the hold buffers of their inputs, and the
 clock delay rounds must not displace the cells of failing port paths.
 R19's global route will show the same stage on the frozen outline.
 
+The hold stage then found 4,345 endpoints short of its 15 ps margin
+(R17: 5,122) and placed 9,080 hold buffers (R17: 9,390), for hold of
++35.2 ps at SS and +15.0 ps at FF before legalization. The bound on the
+clock delays therefore saved few hold buffers at global route. With them
+the cell area reached 38,893 um2, 18.6% over the scan netlist.
+
 What was not done
 =================
 
