@@ -155,11 +155,59 @@ Global route                  -45.0 ps, -15.7 ns    -45.5 ps, -12.0 ns
 Hold reads -29.0 ps at SS and -28.4 ps at FF on the global routes, before
 the hold stage.
 
+Repairs at global route
+=======================
+
+The three repair stages at global route ran in sessions of their own.
+Their slack file (``reports/grt_slack.txt``) gives the steps below at SS
+in ``func_aged``, with hold at SS and FF.
+
+=============================== ===================== ================= ==========
+Step                            Setup WNS, TNS        Hold SS, FF (ps)  Area (um2)
+=============================== ===================== ================= ==========
+Global route                    -45.5 ps, -12.0 ns    -29.0, -28.4      37,427
+Slew repair                     -73.9 ps, -26.4 ns    -29.0, -28.4      38,019
+Setup repair                    -24.9 ps, -0.12 ns    -29.0, -28.4      38,038
+Legalized, routed again         -57.4 ps, -4.90 ns    -27.2, -27.0      38,038
+Second slew repair              -57.9 ps, -6.60 ns    -27.1, -27.0      38,125
+Legalized, routed again         -83.1 ps, -10.05 ns   -27.1, -27.0      38,125
+Clock delays                    -58.9 ps, -2.33 ns    -27.5, -33.2      38,224
+Hold repair                     -58.9 ps, -2.42 ns    +34.7, +15.0      38,913
+=============================== ===================== ================= ==========
+
+The first slew repair found 4,056 pins over the limit on the global
+routes, resized 1,654 cells and inserted 5,836 buffers, and the second
+found 607 and inserted 975. The clock delay step placed 1,361 buffers in
+three rounds and held back 652 registers for their hold room. Hold repair
+found 4,568 endpoints and inserted 9,459 buffers, which took the hold
+buffers from 19,342 to 28,801.
+
+Each legalization after a repair cost between 25 and 33 ps. After the
+legalization that follows the hold repair, cells had moved 190,219 um in
+all (24.3 um at most) and the half-perimeter wire length had grown 17%.
+
+.. code-block:: text
+
+    total displacement     190218.7 u
+    max displacement           24.3 u
+    delta HPWL                   17 %
+
+The two worst paths after the first legalization were read from
+``5_1_grt_setup.odb`` in a separate session (565 endpoints below zero).
+The worst runs from the walker's ``fp_req[18]`` through a decode with
+fanouts of 7 and 10 and two wire buffers to the footprint unit's
+``s1_w_sum[13]``, at -57.4 ps. Its launch clock arrives at 475.8 ps and
+its capture clock at 403.9 ps. The second runs from the reorder buffer's
+``out_valid`` through six wire buffers and an ``AND4x1`` with a 150 ps
+output slew to the packer's ``assembly[2][14]``, at -55.8 ps, with clock
+arrivals of 499.7 and 407.0 ps.
+
 What was not done
 =================
 
-The stages after the global route itself (repair, clock delays and hold
-at global route, detailed route, the repair and route on the routed
-database, the GDS and views) have not run, so no figure of R20 comes
-from a routed or extracted layout, and the SLVT share of its final layout
-is not measured.
+The global router's incremental pass after the hold repair had run for
+more than 1 h 45 min at the stop and had not ended, so the hold stage's
+database (``5_1_grt.odb``) was not written. Detailed route, the repair
+and route on the routed database, the GDS and views have not run, so no
+figure of R20 comes from a routed or extracted layout, and the SLVT share
+of its final layout is not measured.

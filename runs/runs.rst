@@ -33,7 +33,7 @@ R16   151d54e   GDS, views, sign-off  -94.7      -1.26      -17.7  0          0 
 R17   f79dc1a   global route          -76.5      -0.43      +9.3   0          n/r   36,436
 R18   be67799   global route, delays  -233.9     -17.3      -36.3  0          n/r   36,530
 R19   b5cd975   tree stage            -57.6      -9.20      -23.0  n/r        n/r   36,530
-R20   0b040d9   global route          -45.5      -12.0      -29.0  0          n/r   36,488
+R20   0b040d9   global route, hold    -58.9      -2.42      +15.0  0          n/r   36,488
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
 R02a uses the platform's adder map and R02b and R03 do not. R03 is the
@@ -108,8 +108,9 @@ R20 runs the RTL of commit 73af971, whose walker brings values outside the
 programming rules into range, with the flow of commit 0b040d9, which keeps
 half of a strip along the AXI input pins free in global placement, from
 synthesis on in an empty build folder. Its figures are the estimate on
-the global routes before the repairs of that stage, hold being the worse
-of SS and FF (``runs/r20_outside_rules_port_room.rst``).
+the global routes after the hold repair of that stage, before the moved
+cells were legalized, hold being the worse of SS and FF
+(``runs/r20_outside_rules_port_room.rst``).
 
 ``runs/signoff.csv`` holds the main figures of R16's whole sign-off run,
 written by ``signoff run --record``. The record check of a later run
