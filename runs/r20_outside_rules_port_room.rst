@@ -206,7 +206,7 @@ What was not done
 =================
 
 The global router's incremental pass after the hold repair had run for
-more than 1 h 45 min at the stop and had not ended, so the hold stage's
+more than 2 h 30 min at the stop and had not ended, so the hold stage's
 database (``5_1_grt.odb``) was not written. Detailed route, the repair
 and route on the routed database, the GDS and views have not run, so no
 figure of R20 comes from a routed or extracted layout, and the SLVT share
