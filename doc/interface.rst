@@ -35,10 +35,11 @@ presetn    in    1     configuration reset, active low, asynchronous input
 irq        out   1     interrupt, active high level, ``pclk`` domain
 ========== ===== ===== =====================================================
 
-The ``pclk`` period must be at most 16 ``clk`` periods, and ``pclk`` must
-not stop while BUSY reads 1. The register file sees the start and the done
-of a frame only through the frame-active level (section 5.2), which can be
-as short as 32 ``clk`` cycles.
+The ``pclk`` period must be at most 16 ``clk`` periods. In ``func`` and
+``func_aged`` the ``clk`` period must also be at most half the ``pclk``
+period. ``pclk`` must not stop while BUSY reads 1. The register file sees
+the start and the done of a frame only through the frame-active level
+(section 5.2), which can be as short as 32 ``clk`` cycles.
 
 1.2 Configuration (APB4 subordinate, ``pclk`` domain)
 -----------------------------------------------------
@@ -538,7 +539,9 @@ AXI VALID and READY outputs    still follow the core for 3 ``clk`` edges
                                4th edge after it rises
 STATUS.CORE_RESET              reads 1 from cycle 3 after ``rst_n`` falls
                                to cycle 6 after it rises, and 0 from
-                               cycle 7
+                               cycle 7. When ``presetn`` rises after
+                               ``rst_n``, it reads 0 from the first access
+                               after ``presetn``
 APB access after ``presetn``   decided in cycle 3 after ``presetn`` rises
                                at the earliest, so an access whose setup
                                phase is in cycle 1 has 2 wait states, and
