@@ -35,9 +35,26 @@ if {!$looped} {
 }
 slack_summary $slack_file "hold repair"
 
-reroute_moved $reports/congestion_hold.rpt
-slack_summary $slack_file "legalized"
 set hold_seconds [expr {[clock seconds] - $start}]
+
+# The hold buffers are legalized and every net is routed again from the
+# start. On R20 the legalization moved cells 190,219 um in all and the
+# router's incremental pass on the nets it touched was still running
+# after 2 h 30 min; the full route of the same design took 44 min.
+# Routed with the options of the first global route.
+set critical_nets_percent 30
+set start [clock seconds]
+detailed_placement
+pin_access
+if {[catch {global_route -congestion_report_file $reports/congestion_hold.rpt -verbose \
+              -resistance_aware -critical_nets_percentage $critical_nets_percent} message]} {
+  write_db $build_dir/5_1_grt_failed.odb
+  error $message
+}
+estimate_parasitics -global_routing
+global_connect
+set reroute_seconds [expr {[clock seconds] - $start}]
+slack_summary $slack_file "legalized, routed again"
 
 # ------------------------------------------------------------------
 # Leaf clock nets
@@ -106,6 +123,7 @@ set report [open $reports/grt.txt w]
 puts $report [format "%-36s %8d" "leaf nets with guides lowered" [llength $lowered_nets]]
 puts $report [format "%-36s %8d" "leaf nets still above M5" [llength $still_high]]
 puts $report [format "%-36s %8d s" "hold repair run time" $hold_seconds]
+puts $report [format "%-36s %8d s" "global route again, run time" $reroute_seconds]
 close $report
 
 if {[llength $still_high]} {
