@@ -358,14 +358,24 @@ same session, with one legalization at the end, it placed about 175 a
 minute and took 68 minutes, and that stage took 131 minutes in all. In a
 session of its own after the slew and setup stage, hold repair found 3,187
 endpoints that missed hold, placed 1,195 buffers and left 14.1 ps of slack
-at FF, in 12.5 minutes with the legalization and reroute (run R11). In
-``shift`` both clocks come from the tester clock, so the hold stage lifts
-the ``func`` hold exceptions between ``clk`` and ``pclk`` for its repair,
-while the maximum delays between them stay in force. R11 had left 1,869
-shift endpoints short of hold at FF, and the repair on the routed database
-of R12 found 1,957 such endpoints. The hold stage then legalizes and routes
-the moved cells, checks antennas and stops when a leaf net has guides above
-M5.
+at FF, in 12.5 minutes with the legalization and reroute (run R11).
+
+The clock delays of the setup stage make clk's mean latency later than the
+tree stage left it, so the hold stage first adds buffers at the pclk root
+again, when the means differ by more than 8 ps at SS, until they agree. On
+R20 clk's mean had moved 67 ps past pclk's. In ``shift`` the descriptor
+bits of the register file then missed hold at their capture registers in
+the crossing by up to 91 ps at FF, and the hold repair placed 9,459
+buffers, most of them on those bits. Legalized among the other cells, they
+left a global route that had not converged after four hours.
+
+In ``shift`` both clocks come from the tester clock, so the hold stage
+lifts the ``func`` hold exceptions between ``clk`` and ``pclk`` for its
+repair, while the maximum delays between them stay in force. R11 had left
+1,869 shift endpoints short of hold at FF, and the repair on the routed
+database of R12 found 1,957 such endpoints. The hold stage then legalizes
+the cells and routes their nets again, checks antennas and stops when a
+leaf net has guides above M5.
 
 After detailed routing, ``extract.tcl`` extracts the routed database in a
 session that writes only the parasitics, and ``eco.tcl`` reads them with

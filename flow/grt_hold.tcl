@@ -8,6 +8,76 @@ source [file dirname [info script]]/grt_session.tcl
 
 slack_summary $slack_file "read back"
 
+# ------------------------------------------------------------------
+# pclk latency
+# ------------------------------------------------------------------
+
+# The tree stage matched the mean latencies of both clocks, and the clock
+# delays of the setup stage have since made clk's mean later. On R20 pclk
+# then reached its registers 67 ps ahead of clk at SS, and in shift the
+# descriptor bits missed hold at their capture registers by up to 91 ps
+# at FF, where most of the stage's 9,459 hold buffers went. Buffers are added at the pclk root
+# again until both means agree. The port budgets count from a register's
+# clock pin, so they move with it.
+set dbu          [$tech getDbUnitsPerMicron]
+set pclk_root    [[[$block findInst pclk_port_buffer] findITerm Y] getNet]
+set pclk_box     [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+set pclk_x       [expr {([$pclk_box xMin] + [$pclk_box xMax]) / 2 + round($clock_port_offset * $dbu)}]
+set pclk_y       [expr {([$pclk_box yMin] + [$pclk_box yMax]) / 2}]
+set trunk_rule   [$block findNonDefaultRule $clock_ndr]
+set pclk_delays  0
+
+proc latency_gap {} {
+  estimate_parasitics -placement
+  set clk_mean  [dict get [lindex [::clock_arrival::measure clk] 2] slow]
+  set pclk_mean [dict get [lindex [::clock_arrival::measure pclk] 2] slow]
+  return [expr {($clk_mean - $pclk_mean) * 1e12}]
+}
+
+proc delay_pclk {count} {
+  global block pclk_root pclk_x pclk_y clock_root_buffer trunk_rule pclk_delays
+  set master [[ord::get_db] findMaster $clock_root_buffer]
+  for {set i 0} {$i < $count} {incr i} {
+    set index 0
+    while {[$block findInst pclk_delay_$index] ne "NULL"} {
+      incr index
+    }
+    set inst [odb::dbInst_create $block $master pclk_delay_$index]
+    set out  [odb::dbNet_create $block pclk_delay_${index}_net]
+    $out setSigType CLOCK
+    $out setNonDefaultRule $trunk_rule
+    foreach iterm [$pclk_root getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $out
+      }
+    }
+    [$inst findITerm A] connect $pclk_root
+    [$inst findITerm Y] connect $out
+    $inst setLocation $pclk_x $pclk_y
+    $inst setPlacementStatus PLACED
+    incr pclk_delays
+  }
+}
+
+set start [clock seconds]
+set gap_before [latency_gap]
+if {$gap_before > $pclk_balance_tolerance} {
+  delay_pclk 1
+  set step [expr {$gap_before - [latency_gap]}]
+  delay_pclk [expr {max(0, round(($gap_before - $step) / $step))}]
+}
+set gap_after [latency_gap]
+
+# The buffers are legalized and routed with the hold buffers, since the
+# hold repair stops with EST-0104 after an incremental global route.
+estimate_parasitics -global_routing
+slack_summary $slack_file "pclk delays"
+
+# ------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------
+
 # Shift paths get hold repair too once the chains are stitched, which
 # is when no SI pin loops back to its own flop's QN.
 set looped 0
@@ -25,7 +95,6 @@ foreach inst [$block getInsts] {
 unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk]  -to [get_clocks pclk]
 
-set start [clock seconds]
 if {!$looped} {
   unset_case_analysis [get_ports scan_en]
 }
@@ -35,26 +104,9 @@ if {!$looped} {
 }
 slack_summary $slack_file "hold repair"
 
+reroute_moved $reports/congestion_hold.rpt
+slack_summary $slack_file "legalized"
 set hold_seconds [expr {[clock seconds] - $start}]
-
-# The hold buffers are legalized and every net is routed again from the
-# start. On R20 the legalization moved cells 190,219 um in all and the
-# router's incremental pass on the nets it touched was still running
-# after 2 h 30 min; the full route of the same design took 44 min.
-# Routed with the options of the first global route.
-set critical_nets_percent 30
-set start [clock seconds]
-detailed_placement
-pin_access
-if {[catch {global_route -congestion_report_file $reports/congestion_hold.rpt -verbose \
-              -resistance_aware -critical_nets_percentage $critical_nets_percent} message]} {
-  write_db $build_dir/5_1_grt_failed.odb
-  error $message
-}
-estimate_parasitics -global_routing
-global_connect
-set reroute_seconds [expr {[clock seconds] - $start}]
-slack_summary $slack_file "legalized, routed again"
 
 # ------------------------------------------------------------------
 # Leaf clock nets
@@ -122,8 +174,10 @@ set still_high [high_leaves $leaf_nets]
 set report [open $reports/grt.txt w]
 puts $report [format "%-36s %8d" "leaf nets with guides lowered" [llength $lowered_nets]]
 puts $report [format "%-36s %8d" "leaf nets still above M5" [llength $still_high]]
-puts $report [format "%-36s %8d s" "hold repair run time" $hold_seconds]
-puts $report [format "%-36s %8d s" "global route again, run time" $reroute_seconds]
+puts $report [format "%-36s %8d s" "pclk delays and hold repair, run time" $hold_seconds]
+puts $report [format "%-36s %8d" "pclk delay buffers" $pclk_delays]
+puts $report [format "%-36s %8.1f ps" "clk less pclk mean latency, before" $gap_before]
+puts $report [format "%-36s %8.1f ps" "clk less pclk mean latency, after" $gap_after]
 close $report
 
 if {[llength $still_high]} {

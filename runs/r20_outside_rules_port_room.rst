@@ -202,6 +202,65 @@ its capture clock at 403.9 ps. The second runs from the reorder buffer's
 output slew to the packer's ``assembly[2][14]``, at -55.8 ps, with clock
 arrivals of 499.7 and 407.0 ps.
 
+Full route after the hold repair
+================================
+
+Commit f6dfb5c made the hold stage legalize the hold buffers and route
+every net again with the first route's options. Pin access took 29.5
+minutes. The global router then ran sets of 50 extra iterations, and
+between the sets it took the rule off 82 clock nets (``GRT-0273``). It
+had not converged after 4 h 24 min, when the work stopped.
+
+.. code-block:: text
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_5_27__leaf_u_cfg_cdc.u_capture_gate.u_icg_buffer_net
+    [INFO GRT-0102] Start extra iteration 27/50
+
+Of the 632 endpoints that the hold repair's log names, one every ten
+iterations, 597 are D pins of ``u_cfg_cdc.active_views``, the capture
+registers of the view descriptors in the crossing from ``pclk``. The clock
+arrivals were read from ``5_1_grt_skew.odb`` in a separate session, with
+the parasitics estimated from placement and the ``shift`` constraints,
+their case value moved to the scan flops' SE pins as sign-off times that
+mode. The latencies in ps are given below.
+
+============================== ========= ========= ========= =========
+Registers                      Count     SS mean   FF mean   FF range
+============================== ========= ========= ========= =========
+clk, capture registers         1,990     498.3     361.9     351 - 375
+clk, all others                23,884    519.8     381.6     340 - 454
+pclk, descriptors              1,940     453.7     309.9     292 - 317
+pclk, all others               177       440.6     299.6     291 - 317
+============================== ========= ========= ========= =========
+
+The tree stage had left both clocks at a mean of 442 ps at SS. The clock
+delays and repairs since then made clk's mean 67 ps later than pclk's.
+In ``shift`` the descriptor ``views[211]`` reached its capture register
+``active_views[211]`` 91.3 ps short of hold at FF, its launch clock
+arriving at 273.1 ps and its capture clock at 393.6 ps. With that SDC,
+1,940 of the 3,571 endpoints below the 15 ps hold margin at FF were
+capture registers.
+
+The hold stage now adds buffers at the ``pclk`` root again until the
+means agree, as the tree stage does. A uniform delay at the root leaves
+the skew of ``pclk`` and the port budgets, which count from a register's
+clock pin, as they were. The buffers are legalized and routed with the
+hold buffers, since the hold repair stopped with ``EST-0104`` after an
+incremental global route in a first try. The stage routes the moved
+cells' nets incrementally again.
+
+=============================== ===================== =====================
+Hold stage                      f6dfb5c               with pclk delays
+=============================== ===================== =====================
+pclk delay buffers              0                     3
+Endpoints short of hold         4,568                 2,892
+Hold buffers placed             9,459                 4,233
+Legalization, total move        190,219 um            31,198 um
+Legalization, HPWL growth       17%                   2%
+Cell area after the repair      38,913 um2            38,534 um2
+=============================== ===================== =====================
+
 What was not done
 =================
 
