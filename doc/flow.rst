@@ -363,11 +363,13 @@ at FF, in 12.5 minutes with the legalization and reroute (run R11).
 The clock delays of the setup stage make clk's mean latency later than the
 tree stage left it, so the hold stage first adds buffers at the pclk root
 again, when the means differ by more than 8 ps at SS, until they agree. On
-R20 clk's mean had moved 67 ps past pclk's. In ``shift`` the descriptor
-bits of the register file then missed hold at their capture registers in
-the crossing by up to 91 ps at FF, and the hold repair placed 9,459
-buffers, most of them on those bits. Legalized among the other cells, they
-left a global route that had not converged after four hours.
+R20 clk's mean had moved 65.4 ps past pclk's, and three buffers took the
+gap to 2.4 ps. Before that change, in ``shift`` the descriptor bits of the
+register file missed hold at their capture registers in the crossing
+by up to 91 ps at FF, and the hold repair placed 9,459 buffers, most of
+them on those bits. Legalized among the other cells, they left a global
+route that had not converged after four hours. With the pclk delays the
+repair placed 4,233 buffers.
 
 In ``shift`` both clocks come from the tester clock, so the hold stage
 lifts the ``func`` hold exceptions between ``clk`` and ``pclk`` for its

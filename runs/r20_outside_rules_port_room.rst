@@ -8,8 +8,10 @@ R20 Values outside the rules, SLVT cap and room at the AXI pins
 ===============================================================
 
 R20 runs the RTL of commit 73af971 with the flow of commit 0b040d9 from
-synthesis on, in an empty build folder at the flow's thread counts.
-Against R19 it has three changes.
+synthesis on, in an empty build folder at the flow's thread counts. Its
+hold stage at global route ran with the flow of commit a379e0f, which
+delays pclk at its root again before the hold repair (see below). Against
+R19 it has three changes.
 
 * The walker brings values outside the programming rules into range
   (commit 73af971). Five such frames had hung or read past the source
@@ -251,22 +253,34 @@ incremental global route in a first try. The stage routes the moved
 cells' nets incrementally again.
 
 =============================== ===================== =====================
-Hold stage                      f6dfb5c               with pclk delays
+Hold stage                      f6dfb5c               a379e0f
 =============================== ===================== =====================
+clk less pclk mean latency, SS  not measured          65.4 ps, then 2.4 ps
 pclk delay buffers              0                     3
 Endpoints short of hold         4,568                 2,892
 Hold buffers placed             9,459                 4,233
 Legalization, total move        190,219 um            31,198 um
 Legalization, HPWL growth       17%                   2%
 Cell area after the repair      38,913 um2            38,534 um2
+Legalized, routed again         not reached           -57.8 ps, -3.25 ns
+Hold at SS, FF after that       not reached           +34.7, +10.8 ps
 =============================== ===================== =====================
+
+The stage's own measurement (``reports/grt.txt``) read a gap of 65.4 ps
+before its buffers, against 67 ps in the separate session, which counted
+the SRAM clock pins too. The incremental route of the moved cells' nets
+took about 10 minutes, wrote no congestion report and printed no
+overflow, and the stage ran 22 minutes from the pclk delays to the end of
+that route. Setup at SS ends the stage at -57.8 ps (TNS -3.25 ns) in
+``func_aged``, 1.1 ps better than before the hold repair, and the worst
+hold is +10.8 ps at FF, below the 15 ps margin after the legalization.
+No leaf net kept a guide above M5 and no antenna violation was found.
 
 What was not done
 =================
 
-The global router's incremental pass after the hold repair had run for
-more than 2 h 30 min at the stop and had not ended, so the hold stage's
-database (``5_1_grt.odb``) was not written. Detailed route, the repair
-and route on the routed database, the GDS and views have not run, so no
-figure of R20 comes from a routed or extracted layout, and the SLVT share
-of its final layout is not measured.
+The detailed route of the hold stage's database had started at the time
+of writing, so no figure of R20 comes from a routed or extracted layout.
+The repair and route on the routed database, the GDS, the views and
+sign-off have not run, and the SLVT share of R20's final layout is not
+measured.
