@@ -279,8 +279,18 @@ No leaf net kept a guide above M5 and no antenna violation was found.
 What was not done
 =================
 
-The detailed route of the hold stage's database had started at the time
-of writing, so no figure of R20 comes from a routed or extracted layout.
+The detailed route of the hold stage's database ran at 14 threads and
+ended its first pass after 1 h 10 min with 343,961 violations (R15:
+151,039), most of them end-of-line keep-out and shorts on M2 to M4, and
+1.75 m of wire. It was in its second pass when the work stopped, so no
+figure of R20 comes from a routed or extracted layout.
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 343961.
+    Short                0      2  53534   3528  29712    575  14046    290   2161     36    691     20     81
+    eolKeepOut           0      0  62919      0  34697      0  33859      0   6825      0    800      0    129
+
 The repair and route on the routed database, the GDS, the views and
 sign-off have not run, and the SLVT share of R20's final layout is not
 measured.
