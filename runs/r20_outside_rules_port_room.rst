@@ -276,21 +276,49 @@ that route. Setup at SS ends the stage at -57.8 ps (TNS -3.25 ns) in
 hold is +10.8 ps at FF, below the 15 ps margin after the legalization.
 No leaf net kept a guide above M5 and no antenna violation was found.
 
-What was not done
-=================
+Detailed route
+==============
 
-The detailed route of the hold stage's database ran at 14 threads and
-ended its first pass after 1 h 10 min with 343,961 violations (R15:
-151,039), most of them end-of-line keep-out and shorts on M2 to M4, and
-1.75 m of wire. It was in its second pass when the work stopped, so no
-figure of R20 comes from a routed or extracted layout.
+The detailed route of the hold stage's database ran at 14 threads. Pin
+access took 22 min, and the first pass 1 h 14 min, which left 343,961
+violations, most of them end-of-line keep-out and shorts on M2 to M4,
+with 1.75 m of wire. The second pass took 1 h 11 min and left 177,223.
+The route was stopped early in the third pass, because R16 (placement density 0.65) had 26,684 left after its
+second pass and routed clean after its fourteenth, and R15 had stalled
+at 4,492 from 28,631 at the same point.
 
 .. code-block:: text
 
     [INFO DRT-0199]   Number of violations = 343961.
     Short                0      2  53534   3528  29712    575  14046    290   2161     36    691     20     81
     eolKeepOut           0      0  62919      0  34697      0  33859      0   6825      0    800      0    129
+    [INFO DRT-0199]   Number of violations = 177223.
 
-The repair and route on the routed database, the GDS, the views and
-sign-off have not run, and the SLVT share of R20's final layout is not
-measured.
+The global route had no overflow, so the cause was sought in the
+placement. The cell area in each 10 um bin was read against the row area
+under it, in R20's databases after detailed placement and after the hold
+stage. The placement density of 0.85 packs the logic near its target, and
+the tree and the repairs then add about ten points in the densest bins,
+which the global router's track model does not see but pin access on M2
+and M3 does.
+
+====================================== ===================== =====================
+Bins of 10 um (760 of them)            Detailed placement    Hold stage
+====================================== ===================== =====================
+Density at the 90th percentile         82.7%                 92.8%
+Largest density                        93.0%                 99.8%
+Bins over 85%                          46                    250
+====================================== ===================== =====================
+
+The next run (R21) places at a density of 0.70, so that the densest bins
+stay near 80% at routing, and the flow reports the bin density at the end
+of detailed placement and with every slack line from the tree stage on.
+
+What was not done
+=================
+
+No figure of R20 comes from a routed or extracted layout. The repair and
+route on the routed database, the GDS, the views and sign-off have not
+run, and the SLVT share of R20's final layout is not measured. The bin
+densities were read by a script outside the flow, whose procedure the
+flow now carries.

@@ -33,7 +33,7 @@ R16   151d54e   GDS, views, sign-off  -94.7      -1.26      -17.7  0          0 
 R17   f79dc1a   global route          -76.5      -0.43      +9.3   0          n/r   36,436
 R18   be67799   global route, delays  -233.9     -17.3      -36.3  0          n/r   36,530
 R19   b5cd975   tree stage            -57.6      -9.20      -23.0  n/r        n/r   36,530
-R20   a379e0f   global route, hold    -57.8      -3.25      +10.8  0          n/r   36,488
+R20   a379e0f   detailed route, stop  -57.8      -3.25      +10.8  0          n/r   36,488
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
 R02a uses the platform's adder map and R02b and R03 do not. R03 is the
@@ -112,8 +112,10 @@ of commit a379e0f, which delays pclk at its root again before the hold
 repair. Its figures are the estimate at the end of that stage, after the
 hold buffers were legalized and their nets routed, hold being the worse
 of SS and FF. Its overflow is that of the first global route, since the
-incremental route at the end of the hold stage printed none
-(``runs/r20_outside_rules_port_room.rst``).
+incremental route at the end of the hold stage printed none. Its
+detailed route was stopped after the second pass with 177,223
+violations, because the cells filled 92.8% of the densest tenth of the
+10 um bins (``runs/r20_outside_rules_port_room.rst``).
 
 ``runs/signoff.csv`` holds the main figures of R16's whole sign-off run,
 written by ``signoff run --record``. The record check of a later run
