@@ -92,7 +92,7 @@ $(eval $(call stage,2_6_scan,scan,$(FLOW_DIR)/2_5_tapcell.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(FLOW_DIR)/2_6_scan.odb,$(TIMED)))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(FLOW_DIR)/3_1_global_place.odb))
 $(eval $(call stage,3_3_repair,repair,$(FLOW_DIR)/3_2_scan_stitch.odb,$(TIMED)))
-$(eval $(call stage,3_4_detail_place,detail_place,$(FLOW_DIR)/3_3_repair.odb,$(TIMED)))
+$(eval $(call stage,3_4_detail_place,detail_place,$(FLOW_DIR)/3_3_repair.odb,$(TIMED) flow/slack_summary.tcl))
 
 .PHONY: floorplan global-place scan-stitch place
 floorplan:    $(FLOW_DIR)/2_6_scan.odb
@@ -121,9 +121,9 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)
 	$$(OPENROAD_ROUTE) $(or $(5),$(ROUTE_CORES)) flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1
 endef
 
-$(eval $(call route_stage,4_1_cts,cts,$(FLOW_DIR)/3_4_detail_place.odb,$(TIMED) flow/slack_summary.tcl))
+$(eval $(call route_stage,4_1_cts,cts,$(FLOW_DIR)/3_4_detail_place.odb,$(TIMED) flow/slack_summary.tcl flow/pclk_balance.tcl))
 $(eval $(call route_stage,5_1_grt_route,global_route,$(FLOW_DIR)/4_1_cts.odb,$(TIMED) flow/clock_nets.tcl))
-GRT_SESSION := flow/grt_session.tcl flow/clock_nets.tcl flow/slack_summary.tcl
+GRT_SESSION := flow/grt_session.tcl flow/clock_nets.tcl flow/slack_summary.tcl flow/pclk_balance.tcl
 $(eval $(call route_stage,5_1_grt_setup,grt_repair,$(FLOW_DIR)/5_1_grt_route.odb,$(TIMED) $(GRT_SESSION)))
 $(eval $(call route_stage,5_1_grt_skew,grt_skew,$(FLOW_DIR)/5_1_grt_setup.odb,$(TIMED) $(GRT_SESSION) flow/useful_skew.tcl))
 $(eval $(call route_stage,5_1_grt,grt_hold,$(FLOW_DIR)/5_1_grt_skew.odb,$(TIMED) $(GRT_SESSION)))

@@ -85,7 +85,12 @@ loads and the next buffer. Before global placement, ``repair_timing``
 therefore removes the buffers on failing paths and sizes up their drivers,
 with no wires yet, as the stock flow does at its floorplan stage.
 
-Global placement is routability-driven. In timing-driven mode the placer
+Global placement is routability-driven and targets a cell density of
+0.70. The clock trees and the repairs add about ten points to the densest
+10 um bins, and at a target of 0.85 the densest tenth of them was 92.8%
+full before detailed routing, which then did not converge. The bin
+density is therefore reported in ``cells.txt`` and with every slack line
+from the tree stage on. In timing-driven mode the placer
 repairs and rebuffers the whole netlist at every timing iteration, and on
 the full netlist the first iteration had not ended after 40 minutes, with
 its changes kept or virtual. ``repair.tcl`` therefore repairs timing on the

@@ -428,12 +428,7 @@ foreach clock {clk pclk} {
 # from pclk to clk is then a hold path. The pclk tree is smaller and
 # reached its registers 92 ps earlier than clk at SS in R07, so buffers
 # are added at its root until both mean latencies agree.
-proc latency_gap {} {
-  estimate_parasitics -placement
-  set clk_mean  [dict get [lindex [::clock_arrival::measure clk] 2] slow]
-  set pclk_mean [dict get [lindex [::clock_arrival::measure pclk] 2] slow]
-  return [expr {($clk_mean - $pclk_mean) * 1e12}]
-}
+source [file dirname [info script]]/pclk_balance.tcl
 
 set pclk_root [[[$block findInst pclk_port_buffer] findITerm Y] getNet]
 set pclk_delay_buffers 0
@@ -446,13 +441,7 @@ proc delay_pclk {count} {
   }
 }
 
-set gap_before [latency_gap]
-if {$gap_before > $pclk_balance_tolerance} {
-  delay_pclk 1
-  set step [expr {$gap_before - [latency_gap]}]
-  delay_pclk [expr {max(0, round(($gap_before - $step) / $step))}]
-}
-set gap_after [latency_gap]
+lassign [balance_pclk $pclk_balance_tolerance] gap_before gap_after
 
 global_connect
 detailed_placement

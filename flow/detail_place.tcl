@@ -5,6 +5,7 @@
 
 set stage_input 3_3_repair.odb
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/slack_summary.tcl
 
 detailed_placement
 optimize_mirroring
@@ -46,6 +47,9 @@ set total [tcl::mathop::+ {*}[dict values $counts]]
 set report [open $reports/cells.txt w]
 puts $report [format "%-12s %8d" "instances" $total]
 puts $report [format "%-12s %10.1f um2" "cell area" $cell_area]
+lassign [density_summary] p90 densest over bins
+puts $report [format "%-12s %6.1f%% at the 90th percentile, %.1f%% largest, %d of %d over 85%%" \
+                "bin density" $p90 $densest $over $bins]
 dict for {vt count} $counts {
   puts $report [format "%-12s %8d %6.1f%%" "${vt}VT" $count [expr {100.0 * $count / $total}]]
 }

@@ -14,11 +14,13 @@ slack_summary $slack_file "read back"
 
 # The tree stage matched the mean latencies of both clocks, and the clock
 # delays of the setup stage have since made clk's mean later. On R20 pclk
-# then reached its registers 67 ps ahead of clk at SS, and in shift the
+# then reached its registers 65 ps ahead of clk at SS, and in shift the
 # descriptor bits missed hold at their capture registers by up to 91 ps
-# at FF, where most of the stage's 9,459 hold buffers went. Buffers are added at the pclk root
-# again until both means agree. The port budgets count from a register's
-# clock pin, so they move with it.
+# at FF, where most of 9,459 hold buffers went. Buffers are added at the
+# pclk root again until both means agree. The port budgets count from a
+# register's clock pin, so they move with it.
+source [file dirname [info script]]/pclk_balance.tcl
+
 set dbu          [$tech getDbUnitsPerMicron]
 set pclk_root    [[[$block findInst pclk_port_buffer] findITerm Y] getNet]
 set pclk_box     [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
@@ -26,13 +28,6 @@ set pclk_x       [expr {([$pclk_box xMin] + [$pclk_box xMax]) / 2 + round($clock
 set pclk_y       [expr {([$pclk_box yMin] + [$pclk_box yMax]) / 2}]
 set trunk_rule   [$block findNonDefaultRule $clock_ndr]
 set pclk_delays  0
-
-proc latency_gap {} {
-  estimate_parasitics -placement
-  set clk_mean  [dict get [lindex [::clock_arrival::measure clk] 2] slow]
-  set pclk_mean [dict get [lindex [::clock_arrival::measure pclk] 2] slow]
-  return [expr {($clk_mean - $pclk_mean) * 1e12}]
-}
 
 proc delay_pclk {count} {
   global block pclk_root pclk_x pclk_y clock_root_buffer trunk_rule pclk_delays
@@ -61,13 +56,7 @@ proc delay_pclk {count} {
 }
 
 set start [clock seconds]
-set gap_before [latency_gap]
-if {$gap_before > $pclk_balance_tolerance} {
-  delay_pclk 1
-  set step [expr {$gap_before - [latency_gap]}]
-  delay_pclk [expr {max(0, round(($gap_before - $step) / $step))}]
-}
-set gap_after [latency_gap]
+lassign [balance_pclk $pclk_balance_tolerance] gap_before gap_after
 
 # The buffers are legalized and routed with the hold buffers, since the
 # hold repair stops with EST-0104 after an incremental global route.

@@ -129,8 +129,13 @@ set tie_ports            {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 # Global placements of the same netlist at 0.65, 0.75 and 0.85 took that
 # stage to x = 384, 358 and 329 um and cut the wire length by 7% and 12%.
 # At 0.85 the repair after placement ended at -25.1 ps with one failing
-# endpoint, where R17's had ended at -81.3 ps with five.
-set place_density        0.85
+# endpoint, where R17's had ended at -81.3 ps with five. But R20's cells
+# then filled 10 um bins to 82.7% at the 90th percentile after detailed
+# placement and 92.8% after hold repair, and its detailed route was left
+# with 177,223 violations after the second pass (R16 at 0.65: 26,684).
+# The tree and the repairs add about ten points, so 0.70 leaves the
+# densest bins near 80% at routing.
+set place_density        0.70
 # R18's hold buffers on the AXI inputs stood up to 217 um from their pins,
 # because the sites near the pins were taken. Global placement keeps half
 # of a strip along the AXI pins free for them.

@@ -27,6 +27,50 @@ proc cell_summary {} {
   return [list $cells $buffers $holds $area]
 }
 
+# Cell area in 10 um bins against the row area under each, so that the
+# local density that the detailed router meets can be followed from stage
+# to stage. Bins less than half covered by rows are left out.
+proc density_summary {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set bin   [expr {round(10.0 * $dbu)}]
+  set row_area  [dict create]
+  set cell_area [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+    for {set x [expr {[$box xMin] / $bin}]} {$x * $bin < [$box xMax]} {incr x} {
+      set x0 [expr {max([$box xMin], $x * $bin)}]
+      set x1 [expr {min([$box xMax], ($x + 1) * $bin)}]
+      dict incr row_area $x,$y [expr {($x1 - $x0) * [$box dy]}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+    dict incr cell_area $key [expr {[$box getDX] * [$box getDY]}]
+  }
+  set densities {}
+  dict for {key area} $row_area {
+    if {$area < $bin * $bin / 2} continue
+    set used 0
+    if {[dict exists $cell_area $key]} {
+      set used [dict get $cell_area $key]
+    }
+    lappend densities [expr {100.0 * $used / $area}]
+  }
+  set densities [lsort -real $densities]
+  set count     [llength $densities]
+  set over      0
+  foreach density $densities {
+    if {$density > 85.0} {
+      incr over
+    }
+  }
+  return [list [lindex $densities [expr {int(0.9 * $count)}]] [lindex $densities end] $over $count]
+}
+
 proc slack_summary {file label} {
   set report [open $file a]
   foreach corner {slow fast} {
@@ -41,5 +85,8 @@ proc slack_summary {file label} {
   lassign [cell_summary] cells buffers holds area
   puts $report [format "%-20s cells %8d  buffers %7d  hold buffers %6d  area %9.1f um2" \
                   $label $cells $buffers $holds $area]
+  lassign [density_summary] p90 densest over bins
+  puts $report [format "%-20s bin density 90th percentile %5.1f%%  largest %5.1f%%  over 85%% %4d of %d" \
+                  $label $p90 $densest $over $bins]
   close $report
 }
