@@ -34,6 +34,7 @@ R17   f79dc1a   global route          -76.5      -0.43      +9.3   0          n/
 R18   be67799   global route, delays  -233.9     -17.3      -36.3  0          n/r   36,530
 R19   b5cd975   tree stage            -57.6      -9.20      -23.0  n/r        n/r   36,530
 R20   a379e0f   detailed route, stop  -57.8      -3.25      +10.8  0          n/r   36,488
+R21   0d57244   detailed placement    -21.1      -0.29      n/r    n/r        n/r   36,488
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
 R02a uses the platform's adder map and R02b and R03 do not. R03 is the
@@ -116,6 +117,9 @@ incremental route at the end of the hold stage printed none. Its
 detailed route was stopped after the second pass with 177,223
 violations, because the cells filled 92.8% of the densest tenth of the
 10 um bins (``runs/r20_outside_rules_port_room.rst``).
+
+R21 repeats R20 from the floorplan on with the flow of commit 0d57244,
+which places at a density of 0.70 (``runs/r21_placement_density.rst``).
 
 ``runs/signoff.csv`` holds the main figures of R16's whole sign-off run,
 written by ``signoff run --record``. The record check of a later run
