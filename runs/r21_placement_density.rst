@@ -51,8 +51,28 @@ detailed placement runs in lane 0, from ``window_top[0]`` to
 ends at ``s22_sum[30]``. ``scripts/check_floorplan.py --planned`` passes
 on the placed DEF.
 
+Tree stage, in part
+===================
+
+The tree stage had written the following lines of its slack file
+(``reports/cts_slack.txt``) when the work stopped, against R20's
+-145.9 ps with the tree built.
+
+.. code-block:: text
+
+    tree built           slow  setup WNS   -148.8 TNS    -34584.4   hold WNS    -54.4 TNS   -30710.4 ps
+    tree built           bin density 90th percentile  72.6%  largest  91.0%  over 85%    1 of 760
+    design repair        slow  setup WNS   -150.9 TNS    -49426.9   hold WNS    -54.5 TNS   -30645.9 ps
+    design repair        bin density 90th percentile  74.1%  largest  92.5%  over 85%    1 of 760
+
+The tree report (``reports/cts_tree.txt``) gives a worst clock slew of
+47.8 ps (R20: 43.5 ps), mean latencies at SS of 469.8 ps for ``clk`` and
+474.4 ps for ``pclk`` (R20: 441.5 and 442.9 ps), and 10 ``pclk`` delay
+buffers, which took the gap from 208.8 ps to -2.8 ps.
+
 What was not done
 =================
 
-The tree stage was running when the work stopped, so R21 has no figure
-from the clock trees, the global route or a routed layout yet.
+The tree stage was in its setup repair when the work stopped, so R21
+has no figure from the end of that stage, the global route or a routed
+layout yet.

@@ -61,7 +61,7 @@ stopped after the second pass with 177,223 violations (R16: 26,684),
 because the cells filled the densest tenth of the 10 um bins to 92.8%
 by then (`runs/r20_outside_rules_port_room.rst`). R21 places at 0.70,
 which leaves 70.3% in those bins after detailed placement (82.7% in R20)
-at -21.1 ps (TNS -0.29 ns), and was in its tree stage when this was
+at -21.1 ps (TNS -0.29 ns), and was in the setup repair of its tree stage when this was
 written (`runs/r21_placement_density.rst`).
 No layout of this RTL has been routed, so the routed and sign-off figures
 below are R16's, and the SLVT share of a final layout has not been
