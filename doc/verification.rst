@@ -213,7 +213,8 @@ abort         small      random,  ABORT in read bursts (from bursts 1, 4 and
                                   and at five points around the natural end
                                   of a frame
 status        small      plain    register reset values and writable bits,
-                                  byte strobes, unmapped addresses, START
+                                  byte strobes, a write of ones and a read at
+                                  every unmapped word of the 4 KiB map, START
                                   without its strobe, a STATUS read and a
                                   second START right after START, descriptor
                                   writes during the capture, interrupt
@@ -641,3 +642,14 @@ both runs passed on the same copy::
 
     ERROR read burst at 0000301080, 3 beats: beat 2 holds no texel of the source image's columns
     ERROR read burst at 1000600000, 3 beats: beat 3 holds no texel of the source image's columns
+
+The status run writes ones to every word of the 4 KiB register map that
+holds no register, and reads it back, so every unmapped word is checked for
+``apb_pslverr``, a read of 0 and no change, not a sample of them. A fault in
+the view decode's lower bound that compares ``apb_paddr[11:6]`` instead of
+``apb_paddr[11:7]`` with 2 takes the words at 0x080 to 0x0C4 into view 3.
+In a bench run of a copy of the RTL of commit ffb2557 with that fault
+applied, the status run failed at the first of them and the other eleven
+runs passed::
+
+    ERROR write of 080 gives PSLVERR 0

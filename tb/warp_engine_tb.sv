@@ -1269,7 +1269,6 @@ module warp_engine_tb;
   task automatic test_status();
     bit [31:0] status;
     bit [31:0] data;
-    bit [11:0] unmapped [] = '{12'h01C, 12'h028, 12'h0FC, 12'h148, 12'h17C, 12'h1C8, 12'h2FC, 12'h300, 12'h7FC, 12'hFFC};
     traffic("plain");
 
     // Reset values, writable bits and read-only registers
@@ -1301,11 +1300,14 @@ module warp_engine_tb;
     reg_write(view_register(2, BACKGROUND), 32'h0);
     reg_write(CANVAS_STRIDE, 32'h0);
 
-    // Unmapped addresses: PSLVERR, reads of 0, no change
-    foreach (unmapped[index]) begin
-      reg_write(unmapped[index], 32'hFFFF_FFFF);
-      expect_register(unmapped[index], 32'h0);
-    end
+    // Unmapped addresses: PSLVERR, reads of 0, no change. Every word of the
+    // 4 KiB map that holds no register is written with ones and read back,
+    // so a decode that takes in any unmapped word is seen.
+    for (int word = 0; word < 1024; word++)
+      if (!mapped(12'(word * 4))) begin
+        reg_write(12'(word * 4), 32'hFFFF_FFFF);
+        expect_register(12'(word * 4), 32'h0);
+      end
     expect_reset_values(0);
 
     // A START without the strobe of its byte is no START
