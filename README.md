@@ -79,9 +79,9 @@ commit 41bb6cd.
 | Resident rate, pixels per 1000 cycles | at least 500 | 548 | dc367ef, R16 whole sign-off; 45acb3c, `signoff run --only bench` |
 | Mean probe count of that run, x100 | 380 to 400 | 390 | dc367ef, R16 whole sign-off |
 | Frame rate, pixels per 1000 cycles (fills included) | reported | 506 | dc367ef, R16 whole sign-off |
-| Bench runs on RTL | all pass | 16 of 16 items, 12 runs | dc367ef, R16 whole sign-off; 9e96760, `signoff run --only design,bench,mutants` |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 16 of 20 (R16); 30 of 30 / 17 of 20 (9e96760); survivors and their reasons in `doc/verification.rst` | dc367ef, R16 whole sign-off; 9e96760, `signoff run --only design,bench,mutants` |
-| RTL coverage, lines / branches | 90% / 90% | 99.4% / 99.9% (`scripts/coverage.py`); signoff coverage passes | f2d6965; dc367ef, R16 whole sign-off |
+| Bench runs on RTL | all pass | 16 of 16 items, 12 runs | dc367ef, R16 whole sign-off; 7508c3f, `make test-function` |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 16 of 20 (R16); 30 of 30 / 17 of 20 (7508c3f); survivors and their reasons in `doc/verification.rst` | dc367ef, R16 whole sign-off; 7508c3f, `make test-function` |
+| RTL coverage, lines / branches | 90% / 90% | 99.4% / 99.9% (`scripts/coverage.py`); signoff coverage passes | 7508c3f, `make test-coverage`; dc367ef, R16 whole sign-off |
 | Netlist matches the RTL (signoff rtl) | pass | pass on the final netlist; 70 of 84,493 points rest on random cycles | dc367ef, R16 whole sign-off |
 | Equivalence, gate-level bench, structure, grid, placement, parasitics, corners, power | pass | pass (gate-level bench 24 of 24) | dc367ef, R16 whole sign-off |
 | Synthesized instances | planned 250,000 (size bar 375,000) | 245,698; signoff size passes | 73af971, R20 synthesis, `signoff run --only size` |
