@@ -540,8 +540,8 @@ AXI VALID and READY outputs    still follow the core for 3 ``clk`` edges
 STATUS.CORE_RESET              reads 1 from cycle 3 after ``rst_n`` falls
                                to cycle 6 after it rises, and 0 from
                                cycle 7. When ``presetn`` rises after
-                               ``rst_n``, it reads 0 from the first access
-                               after ``presetn``
+                               ``rst_n``, it can read 0 from the first
+                               access after ``presetn``
 APB access after ``presetn``   decided in cycle 3 after ``presetn`` rises
                                at the earliest, so an access whose setup
                                phase is in cycle 1 has 2 wait states, and
