@@ -1,0 +1,78 @@
+.. ------------------------------------------------------------------
+.. r22_tree_stage_density.rst
+.. Tree stage at a placement density of 0.70
+.. ------------------------------------------------------------------
+
+=============================================
+R22 Tree stage at a placement density of 0.70
+=============================================
+
+R22 runs the RTL of commit 73af971 with the flow of commit 0d57244, the
+same inputs as R21, from synthesis on in an empty build folder, at the
+flow's thread counts. The build folder of R21 was lost with its machine,
+so R22 starts again and takes the tree stage to its end, which R21 did
+not reach.
+
+Repeatability
+=============
+
+R22's detailed placement equals R21's in every figure that both wrote
+(``reports/cells.txt`` and ``reports/setup_summary.rpt``), and so do the
+first two steps of the tree stage and the tree report.
+
+.. code-block:: text
+
+    instances      271961
+    cell area       34994.4 um2
+    bin density    70.3% at the 90th percentile, 89.3% largest, 1 of 760 over 85%
+    worst slack max -21.14
+
+Tree stage
+==========
+
+The tree stage's slack file (``reports/cts_slack.txt``) is compared below
+with R20's, which placed at a density of 0.85. Slack is setup at SS in
+``func_aged``, and hold is the worse of SS and FF.
+
+============================= ===================== =====================
+Step                          R20 (0.85)            R22 (0.70)
+============================= ===================== =====================
+Tree built                    -145.9 ps, -31.6 ns   -148.8 ps, -34.6 ns
+Setup repair                  -39.8 ps, -0.64 ns    -27.0 ps, -0.49 ns
+Tree stage, legalized         -21.5 ps, -0.37 ns    -21.6 ps, -0.14 ns
+Hold, legalized               n/r                   -30.5 ps at FF
+Cell area, legalized          37,427 um2            37,782 um2
+============================= ===================== =====================
+
+With the tree built, the worst endpoint is again a clock gate's enable
+(``u_footprint_gate.u_icg/ENA``), whose clock arrives early at the top
+of the tree, and the setup repair takes it back. The hold repair placed
+18,987 hold buffers and left -14.8 ps at SS and -30.5 ps at FF for the
+hold stage at global route. The bins then fill as follows.
+
+.. code-block:: text
+
+    hold repair          bin density 90th percentile  76.8%  largest 113.5%  over 85%   17 of 760
+    legalized            bin density 90th percentile  77.1%  largest  95.8%  over 85%   15 of 760
+
+The densest tenth of the bins is 77.1% full at the end of the tree stage,
+against R20's 92.8% at the end of its hold stage at global route, which
+adds more hold buffers. The setup repair took 2,500 s and the hold
+repair 1,821 s.
+
+The tree report (``reports/cts_tree.txt``) is the same as R21's.
+
+.. code-block:: text
+
+    worst clock slew                 47.8 ps  clkbuf_4_4__f_pclk_port_buffer_net_regs/A
+    clk    slow  sinks  25874  latency  452.1 to  479.2, mean  469.8  skew  27.1 ps
+    pclk   slow  sinks   2117  latency  446.5 to  499.0, mean  474.4  skew  52.5 ps
+    pclk delay buffers                 10
+    clk minus pclk latency          208.8 ps to -2.8 ps
+
+What was not done
+=================
+
+The global route had started when this record was written. R22 has no
+figure from global route, detailed route or the final layout yet, and
+the SLVT share of a final layout is still unmeasured.
