@@ -70,9 +70,31 @@ The tree report (``reports/cts_tree.txt``) is the same as R21's.
     pclk delay buffers                 10
     clk minus pclk latency          208.8 ps to -2.8 ps
 
+Global route
+============
+
+The global route (``reports/grt_route.txt`` and its log) took 2,382 s
+and ends with no overflow on any layer, 2.05 m of wire and M2 the
+fullest layer at 41.3%. The first lines of the repair stage's slack file
+(``reports/grt_slack.txt``) compare with R20's as follows.
+
+============================= ===================== =====================
+Step                          R20 (0.85)            R22 (0.70)
+============================= ===================== =====================
+Global route, before repairs  -45.5 ps, -12.0 ns    -42.0 ps, -7.27 ns
+============================= ===================== =====================
+
+.. code-block:: text
+
+    global route         slow  setup WNS    -42.0 TNS     -7266.2   hold WNS    -19.0 TNS     -627.5 ps
+    global route         fast  setup WNS    220.7 TNS         0.0   hold WNS    -34.5 TNS    -9222.4 ps
+    design repair        slow  setup WNS    -67.1 TNS    -15940.7   hold WNS    -19.0 TNS     -638.7 ps
+    design repair        bin density 90th percentile  77.7%  largest  96.4%  over 85%   19 of 760
+
 What was not done
 =================
 
-The global route had started when this record was written. R22 has no
-figure from global route, detailed route or the final layout yet, and
+The setup repair at global route had started when this record was
+written, and the run was stopped there. R22 has no figure from the end
+of the global-route stages, detailed route or the final layout yet, and
 the SLVT share of a final layout is still unmeasured.
