@@ -91,10 +91,52 @@ Global route, before repairs  -45.5 ps, -12.0 ns    -42.0 ps, -7.27 ns
     design repair        slow  setup WNS    -67.1 TNS    -15940.7   hold WNS    -19.0 TNS     -638.7 ps
     design repair        bin density 90th percentile  77.7%  largest  96.4%  over 85%   19 of 760
 
+Repairs at global route
+=======================
+
+The setup, skew and hold stages at global route resumed in a later
+session from the cached global route, with the same inputs. Their slack
+file (``reports/grt_slack.txt``) gives the steps below at SS in
+``func_aged``, with hold at SS and FF, against R20's.
+
+=============================== ===================== ================= ==========
+Step                            Setup WNS, TNS        Hold SS, FF (ps)  Area (um2)
+=============================== ===================== ================= ==========
+Global route                    -42.0 ps, -7.27 ns    -19.0, -34.5      37,782
+Slew repair                     -67.1 ps, -15.9 ns    -19.0, -34.5      38,242
+Setup repair                    -16.1 ps, -0.10 ns    -19.0, -34.5      38,262
+Legalized                       -18.2 ps, -0.81 ns    -16.8, -32.4      38,262
+Second slew repair, legalized   -29.4 ps, -1.37 ns    -16.8, -32.4      38,305
+Useful skew                     -21.9 ps, -0.25 ns    -26.5, -34.9      38,357
+Hold repair                     -21.9 ps, -0.30 ns    +33.9, -11.9      38,769
+Legalized                       -22.8 ps, -0.36 ns    +33.9, -16.2      38,769
+=============================== ===================== ================= ==========
+
+R20 ended the same steps at -57.8 ps (TNS -3.25 ns), its legalizations
+having cost 25 to 33 ps each. In R22 they cost 2.1, 1.4 and 0.9 ps: the
+legalization after the hold repair moved cells 7,963 um in all (12.8 um
+at most) with no growth of the half-perimeter wire length, where R20's
+moved them 190,219 um (24.3 um at most) and grew it 17%. The first slew
+repair found 3,235 pins over the limit and inserted 4,812 buffers (R20:
+4,056 and 5,836), and the second found 291 and inserted 496. The hold
+repair found 3,539 endpoints and inserted 5,642 buffers, which took the
+hold buffers from 18,987 to 24,629 (R20: 28,801). One endpoint stays
+16.2 ps short of hold at FF for the repair on the routed database. The
+bins then fill as follows.
+
+.. code-block:: text
+
+    legalized            slow  setup WNS    -22.8 TNS      -359.2   hold WNS     33.9 TNS        0.0 ps
+    legalized            fast  setup WNS    216.1 TNS         0.0   hold WNS    -16.2 TNS      -16.2 ps
+    legalized            cells   304907  buffers   81452  hold buffers  24629  area   38769.4 um2
+    legalized            bin density 90th percentile  79.3%  largest  96.2%  over 85%   28 of 760
+
+The setup repair took 49 minutes, the skew stage 21 and the hold stage
+40.
+
 What was not done
 =================
 
-The setup repair at global route had started when this record was
-written, and the run was stopped there. R22 has no figure from the end
-of the global-route stages, detailed route or the final layout yet, and
-the SLVT share of a final layout is still unmeasured.
+The detailed route had started when this part of the record was
+written. R22 has no figure from detailed route or the final layout yet,
+and the SLVT share of a final layout is still unmeasured.
