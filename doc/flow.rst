@@ -415,7 +415,11 @@ place while the new cells are legalized. The nets of new and moved cells,
 and of every cell that abuts one in its row, lose their wires and are
 routed globally again in the same session. ``eco_route.tcl`` then routes
 only those nets in detail, in a session of its own, and every other net
-keeps its wires. Where nothing failed, nothing is changed and nothing is
+keeps its wires. It also takes up the wires of the signal nets that the
+main detailed route's last violations name (``reports/route_drc.rpt``),
+and of every net on a cell within 1 um of such a violation, and routes
+them with the others, so that the router can choose other access points
+and tracks there. Where nothing failed, nothing is changed and nothing is
 routed.
 
 Two earlier forms of these stages stayed outside the chain. Routed

@@ -75,6 +75,74 @@ foreach name [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+# Violations that the main detailed route left (its last report) are
+# routed again here: the signal nets that a violation names, and those of
+# every cell within violation_reach um of its box, are taken up. The
+# router then routes them with the repaired nets, so that it is free to
+# choose other access points and tracks there.
+set violation_reach 1.0
+
+proc take_up_at_violations {file reach} {
+  global block dbu
+  set taken 0
+  set boxes {}
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regexp {^net:(.+)$} $source -> name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+          puts "eco_route: net $name of a routed violation is no longer in the database"
+          continue
+        }
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr taken
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round(($x0 - $reach) * $dbu)}] [expr {round(($y0 - $reach) * $dbu)}] \
+                          [expr {round(($x1 + $reach) * $dbu)}] [expr {round(($y1 + $reach) * $dbu)}]]
+    }
+  }
+  if {[regexp -all -line {^violation type} $text] != [llength $boxes]} {
+    error "$file: [regexp -all -line {^violation type} $text] violations but [llength $boxes] boxes read"
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr taken
+          }
+        }
+        break
+      }
+    }
+  }
+  return $taken
+}
+
+set at_violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set at_violations [take_up_at_violations $reports/route_drc.rpt $violation_reach]
+}
+puts "eco_route: $at_violations nets taken up at the main route's violations"
+
 set to_route [llength [unrouted_nets]]
 set attempts 0
 set taken    0
@@ -132,6 +200,7 @@ set left [llength [unrouted_nets]]
 
 set report [open $reports/eco_route.txt w]
 puts $report [format "%-28s %8d" "nets to route" $to_route]
+puts $report [format "%-28s %8d" "nets taken up at violations" $at_violations]
 puts $report [format "%-28s %8d" "router restarts" $attempts]
 puts $report [format "%-28s %8d" "nets taken up on restart" $taken]
 puts $report [format "%-28s %8d" "nets left unrouted" $left]
