@@ -134,9 +134,36 @@ bins then fill as follows.
 The setup repair took 49 minutes, the skew stage 21 and the hold stage
 40.
 
+Detailed route
+==============
+
+The detailed route ran at 14 threads for 14,419 s, pin access included,
+with a peak of 35.7 GB, and ended with no router or antenna violation
+(``reports/route.txt``). Its violations after each iteration, which the
+router numbers from 0, are compared below with R16's and R20's.
+
+====== ======================================================================
+Run    Violations after each iteration
+====== ======================================================================
+R16    137,199 26,684 22,149 2,584 1,510 1,202 911 651 555 401 152 42 26 26 0
+R20    343,961 177,223, stopped
+R22    120,850 21,375 17,222 1,336 380 180 168 145 132 80 68 25 8 7 7 7
+       (iterations 0 to 15), then 1 to iteration 31 and 0 after
+       iteration 32
+====== ======================================================================
+
+The router's log gives no count for iterations 22, 28 and 29. From
+iteration 16 on the one violation was a metal spacing on M3 between a
+via landing of VSS at x 309.9 um, y 30.2 um and the output net of a hold
+buffer (``reports/route_drc.rpt-30.rpt``), and iteration 32 cleared it.
+The wire is 1.65 m long, 0.55 m of it on M3, with 3.22 million vias. The
+first three iterations took 54, 57 and 40 minutes, the fourth 20 and
+each later one less than seven.
+
 What was not done
 =================
 
-The detailed route had started when this part of the record was
-written. R22 has no figure from detailed route or the final layout yet,
-and the SLVT share of a final layout is still unmeasured.
+The extraction, threshold swaps, repair and route on the routed database,
+the final layout, its GDS and views, and ``make signoff`` had not run when
+this record was written. The SLVT share of a final layout is still
+unmeasured.

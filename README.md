@@ -42,33 +42,24 @@ floorplan check on 59.2% utilization of the L. The open items are listed
 in `signoff/pending`.
 
 The flow since then runs on the frozen outline (406.08 x 270.54 um),
-keeps half of a strip along the AXI input pins free for their hold
-buffers, rebuilds the scan enable tree by location, bounds the clock
-delays at global route by each register's hold room, delays pclk at its
-root again before the hold repair so that both clocks keep one mean
-latency, caps the routed threshold swaps at an SLVT share of 27%, and
-repairs and routes again on the routed database in every build. R20, the
-RTL of commit 73af971 with that flow at a placement density of 0.85,
-ended the tree stage at -21.5 ps (TNS -0.37 ns) at SS in `func_aged`,
-after -23.7 ps at detailed placement, and its AXI inputs' hold buffers
-stand within 13.2 um of their pins at the 90th percentile. Its global
-route has no overflow and reads -45.5 ps (TNS -12.0 ns) before that
-stage's repairs. After the slew, setup, clock delay and hold repairs
-there, with the hold stage of commit a379e0f, it read -57.8 ps (TNS
--3.25 ns) with hold met, and each legalization of the repaired cells
-before the hold stage had cost 25 to 33 ps. Its detailed route was
-stopped after the second pass with 177,223 violations (R16: 26,684),
-because the cells filled the densest tenth of the 10 um bins to 92.8%
-by then (`runs/r20_outside_rules_port_room.rst`). R21 places at 0.70,
-which leaves 70.3% in those bins after detailed placement (82.7% in R20)
-at -21.1 ps (TNS -0.29 ns) (`runs/r21_placement_density.rst`). R22
-repeats R21 from synthesis and equals it in every figure both wrote. It
-ended the tree stage at -21.6 ps (TNS -0.14 ns) with the densest tenth of
-the bins 77.1% full. Its global route has no overflow and reads -42.0 ps
-(TNS -7.27 ns) before that stage's repairs and -22.8 ps (TNS -0.36 ns)
-at the end of its hold stage, with hold 16.2 ps short at one endpoint at
-FF (`runs/r22_tree_stage_density.rst`).
-No layout of this RTL has been routed, so the routed and sign-off figures
+places at a density of 0.70, keeps half of a strip along the AXI input
+pins free for their hold buffers, rebuilds the scan enable tree by
+location, bounds the clock delays at global route by each register's hold
+room, delays pclk at its root again before the hold repair so that both
+clocks keep one mean latency, caps the routed threshold swaps at an SLVT
+share of 27%, and repairs and routes again on the routed database in
+every build, where it also routes again the nets at the main route's
+last violations.
+
+R22 lays out the RTL of commit 73af971 with the flow of commit 0d57244.
+At SS in `func_aged` it reads -21.1 ps (TNS -0.29 ns) after detailed
+placement, -21.6 ps (TNS -0.14 ns) at the end of the tree stage, and
+-22.8 ps (TNS -0.36 ns) at the end of the stages at global route, which
+has no overflow, with hold 16.2 ps short at one endpoint at FF and the
+densest tenth of the 10 um bins 79.3% full. Its detailed route ended
+after 33 iterations with no router or antenna violation
+(`runs/r22_tree_stage_density.rst`). Its ECO chain, final layout, GDS,
+views and sign-off have not run yet, so the routed and sign-off figures
 below are R16's, and the SLVT share of a final layout has not been
 measured.
 
@@ -102,7 +93,7 @@ commit 41bb6cd.
 | Clock skew | 80 ps | 79.8 ps worst, every corner and mode (`scripts/check_clock_tree.py`) | dc367ef, R16 whole sign-off |
 | Clock slew | 50 ps at every tree pin | 54.5 ps at SS, 57.3 ps at FF, at the H-tree's seventh level (`scripts/check_clock_tree.py`) | dc367ef, R16 whole sign-off |
 | Data slew | 100 ps | 109 pins over at SS, 80 at TT and FF, worst 336 ps; no capacitance miss | dc367ef, R16 whole sign-off |
-| Routing | no violation, no overflow | 0 overflow, 0 router violations, 0 antenna violations (flow); sign-off routing passes, 6 of 6 (R16); 0 global-route overflow, detailed route stopped after its second pass with 177,223 router violations (R20) | 151d54e, R16; dc367ef, R16 whole sign-off; a379e0f, R20 |
+| Routing | no violation, no overflow | 0 overflow, 0 router violations, 0 antenna violations (flow); sign-off routing passes, 6 of 6 (R16); 0 global-route overflow, detailed route stopped after its second pass with 177,223 router violations (R20); 0 global-route overflow, 0 router and 0 antenna violations after 33 iterations (R22) | 151d54e, R16; dc367ef, R16 whole sign-off; a379e0f, R20; 0d57244, R22 |
 | Signals on M1 to M7, power on M8 and M9 | | routed so; 43 of 4,001 leaf clock nets with wire on M6 or M7, 47 of 1,381 trunk nets with a wire piece below M6 away from their pins (`scripts/check_clock_tree.py`) | dc367ef, R16 whole sign-off |
 | LVS, macros, sdc, constrained, exceptions, clocks | pass | pass (LVS 7 of 7, macros 11 of 11, sdc 33 of 33, clocks 24 of 24) | dc367ef, R16 whole sign-off |
 | Crossings | pass | pass, 8 of 8 | dc367ef, R16 whole sign-off |
