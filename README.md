@@ -13,10 +13,12 @@ Configuration is over APB4. The block is implemented flat on ASAP7 at
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run R16 (`runs/r16_pin_edge_ties_tree_spacing.rst`)
-after detailed routing, drawn by `scripts/layout_picture.py` from the final
-DEF: the L with its empty north-east notch, lane 0's banks on the north
-edge, lane 1's on the west edge and the two output buffers in the foot.
+The picture shows run R22 (`runs/r22_tree_stage_density.rst`) after
+detailed routing, before the repair on the routed database, drawn by
+`scripts/layout_picture.py` from a DEF that OpenROAD's `write_def` wrote
+from `5_2_route.odb`: the L with its empty north-east notch, lane 0's
+banks on the north edge, lane 1's on the west edge and the two output
+buffers in the foot.
 
 ## Status
 
