@@ -160,10 +160,34 @@ The wire is 1.65 m long, 0.55 m of it on M3, with 3.22 million vias. The
 first three iterations took 54, 57 and 40 minutes, the fourth 20 and
 each later one less than seven.
 
+Extraction and threshold swaps
+==============================
+
+The routed database was extracted and the threshold swaps ran on its
+parasitics (``reports/eco_slack.txt`` and ``reports/eco.txt``). Setup at
+SS in ``func_aged`` went from -29.8 ps (TNS -1.58 ns) to +0.1 ps in two
+rounds with 1,492 swaps, and hold from +31.2 to +10.9 ps at SS and from
++6.7 to -0.9 ps at FF, at one endpoint, which the repair on the routed
+database takes next. R16's swaps had left -94.7 ps.
+
+.. code-block:: text
+
+    routed               slow  setup WNS    -29.8 TNS     -1582.8   hold WNS     31.2 TNS        0.0 ps
+    routed               fast  setup WNS    223.7 TNS         0.0   hold WNS      6.7 TNS        0.0 ps
+    swapped              slow  setup WNS      0.1 TNS         0.0   hold WNS     10.9 TNS        0.0 ps
+    swapped              fast  setup WNS    223.7 TNS         0.0   hold WNS     -0.9 TNS       -0.9 ps
+    threshold swaps                  1492
+    SLVT instances                  27803
+    logic instances                304917
+    SLVT share                       9.1%
+
+The SLVT share here is the swap stage's own count, before the repair
+that follows it; the one that ``make signoff`` reads on the final layout
+is ``scripts/check_floorplan.py``'s.
+
 What was not done
 =================
 
-The extraction, threshold swaps, repair and route on the routed database,
-the final layout, its GDS and views, and ``make signoff`` had not run when
-this record was written. The SLVT share of a final layout is still
-unmeasured.
+The repair and route on the routed database, the final layout, its GDS
+and views, and ``make signoff`` had not run when this record was written.
+The SLVT share of a final layout is still unmeasured.
