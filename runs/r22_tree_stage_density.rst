@@ -185,9 +185,32 @@ The SLVT share here is the swap stage's own count, before the repair
 that follows it; the one that ``make signoff`` reads on the final layout
 is ``scripts/check_floorplan.py``'s.
 
+Repair on the routed database
+=============================
+
+The repair on the routed database times ``func`` with the hold
+exceptions between the clocks lifted and scan enable free, so that shift
+hold is timed too (``reports/eco_repair_slack.txt`` and
+``reports/eco_repair.txt``). It read +32.4 ps of setup at SS and -14.6 ps
+of hold at FF at one endpoint. The slew repair added 53 buffers, with
+2,200 nets of setup paths kept from buffering, and the hold repair 4,
+which took hold to +22.4 ps at SS and +5.6 ps at FF with setup unchanged.
+The nets of the 57 new and 141 moved cells and of 415 neighbouring
+cells lost their wires, and 1,413 nets were routed globally again, in
+428 s.
+
+.. code-block:: text
+
+    routed               slow  setup WNS     32.4 TNS         0.0   hold WNS     14.2 TNS        0.0 ps
+    routed               fast  setup WNS    243.8 TNS         0.0   hold WNS    -14.6 TNS      -14.6 ps
+    hold repair          slow  setup WNS     32.4 TNS         0.0   hold WNS     22.4 TNS        0.0 ps
+    hold repair          fast  setup WNS    243.8 TNS         0.0   hold WNS      5.6 TNS        0.0 ps
+
 What was not done
 =================
 
-The repair and route on the routed database, the final layout, its GDS
-and views, and ``make signoff`` had not run when this record was written.
-The SLVT share of a final layout is still unmeasured.
+The detailed route of the repaired nets (with the ECO route stage of
+commit 4d29b76, which also takes up the nets at the main route's last
+violations, here none), the final layout, its GDS and views, and
+``make signoff`` had not run when this record was written. The SLVT
+share of a final layout is still unmeasured.

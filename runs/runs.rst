@@ -35,7 +35,7 @@ R18   be67799   global route, delays  -233.9     -17.3      -36.3  0          n/
 R19   b5cd975   tree stage            -57.6      -9.20      -23.0  n/r        n/r   36,530
 R20   a379e0f   detailed route, stop  -57.8      -3.25      +10.8  0          n/r   36,488
 R21   0d57244   detailed placement    -21.1      -0.29      n/r    n/r        n/r   36,488
-R22   0d57244   detailed route        -22.8      -0.36      -16.2  0          0     36,488
+R22   0d57244   routed, swaps, repair +0.1       0.0        +5.6   0          0     36,488
 ===== ========= ===================== ========== ========== ====== ========== ===== ============
 
 R02a uses the platform's adder map and R02b and R03 do not. R03 is the
@@ -121,10 +121,12 @@ violations, because the cells filled 92.8% of the densest tenth of the
 
 R21 repeats R20 from the floorplan on with the flow of commit 0d57244,
 which places at a density of 0.70 (``runs/r21_placement_density.rst``).
-R22 repeats R21 from synthesis on in an empty build folder. Its timing
-figures are the estimate at the end of the hold stage at global route,
-with hold the worse of SS and FF, and its DRC figure is the detailed
-route's router violations (``runs/r22_tree_stage_density.rst``).
+R22 repeats R21 from synthesis on in an empty build folder. Its setup
+figures are the flow's own timing on the extracted routes after the
+threshold swaps, its hold figure the worse of SS and FF after the repair
+on the routed database, and its DRC figure the detailed route's router
+violations; the route of the repaired nets had not run
+(``runs/r22_tree_stage_density.rst``).
 
 ``runs/signoff.csv`` holds the main figures of R16's whole sign-off run,
 written by ``signoff run --record``. The record check of a later run

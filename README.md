@@ -63,10 +63,12 @@ after 33 iterations with no router or antenna violation. On the
 extracted routes the flow's timing reads -29.8 ps (TNS -1.58 ns), and
 1,492 threshold swaps take it to +0.1 ps, with hold 0.9 ps short at one
 endpoint at FF and 9.1% of the logic instances SLVT by the swap stage's
-count (`runs/r22_tree_stage_density.rst`). The repair and route on the
-routed database, the final layout, GDS, views and sign-off of R22 have
-not run yet, so the sign-off figures below are R16's, and the SLVT share
-of a final layout has not been measured.
+count. The repair on the routed database then added 57 cells and took
+hold, shift paths included, to +5.6 ps at FF
+(`runs/r22_tree_stage_density.rst`). The route of the repaired nets, the
+final layout, GDS, views and sign-off of R22 have not run yet, so the
+sign-off figures below are R16's, and the SLVT share of a final layout
+has not been measured.
 
 ## Targets and measured results
 
@@ -90,7 +92,7 @@ commit 41bb6cd.
 | Setup WNS at SS, func_aged, end of the tree stage | 0 | -112.2 ps, TNS -9.41 ns (R16); -77.7 ps, TNS -2.20 ns (R17); -57.6 ps, TNS -9.20 ns (R19); -21.5 ps, TNS -0.37 ns (R20); -21.6 ps, TNS -0.14 ns at a placement density of 0.70 (R22) | 151d54e, R16; f79dc1a, R17; b5cd975, R19; 0b040d9, R20; 0d57244, R22 |
 | Setup WNS at SS, func_aged, global-route estimate | 0 | -81.4 ps, TNS -2.89 ns after the stage's repairs (R16); -76.5 ps, TNS -0.43 ns (R17); -92.2 ps before the clock delays and -233.9 ps after them, on an AXI read input (R18, outline above the limit); -45.5 ps, TNS -12.0 ns before the stage's repairs, no overflow, and -57.8 ps, TNS -3.25 ns at the end of the hold stage, hold +10.8 ps at FF (R20); -42.0 ps, TNS -7.27 ns before the stage's repairs, no overflow, and -22.8 ps, TNS -0.36 ns at the end of the hold stage, hold -16.2 ps at FF at one endpoint (R22) | 151d54e, R16; f79dc1a, R17; be67799, R18; 0b040d9 and a379e0f, R20; 0d57244, R22 |
 | Setup WNS at SS, func_aged, routed and extracted | 0 | -94.7 ps, 71 endpoints, TNS -1.26 ns (after 1,520 threshold swaps); -48.4 ps in func, 5 endpoints (R16); -29.8 ps, TNS -1.58 ns as routed and +0.1 ps after 1,492 threshold swaps, before the repair on the routed database, flow's own timing (R22) | dc367ef, R16 whole sign-off; 0d57244, R22 |
-| Hold WNS, routed and extracted | 0 | -17.7 ps at SS in func_aged, -9.9 ps at FF, at one endpoint (the scan input of lane 1's `probe_u[24]`) in every mode (R16); +10.9 ps at SS and -0.9 ps at FF at one endpoint after the threshold swaps, before the repair on the routed database, flow's own timing in func_aged (R22) | dc367ef, R16 whole sign-off; 0d57244, R22 |
+| Hold WNS, routed and extracted | 0 | -17.7 ps at SS in func_aged, -9.9 ps at FF, at one endpoint (the scan input of lane 1's `probe_u[24]`) in every mode (R16); +10.9 ps at SS and -0.9 ps at FF at one endpoint after the threshold swaps, flow's own timing in func_aged; +22.4 ps at SS and +5.6 ps at FF after the repair on the routed database, in func with the shift paths between the clocks, before the route of the repaired nets (R22) | dc367ef, R16 whole sign-off; 0d57244, R22 |
 | SLVT share of instances | at most 32% | not measured on a final layout: 9.1% (27,803 of 304,917) after R22's threshold swaps and R16's 9.8% (31,174 of 319,664) were the swap stage's own counts, before the repair that follows it; 4.7% of the logic instances on R20's detailed placement (12,127 of 259,926, `scripts/check_floorplan.py`, which `make signoff` runs on the final layout) and 4.8% on R21's (12,494 of 262,225) | 151d54e, R16; 0b040d9, R20; 0d57244, R21 and R22 |
 | Die area of the L's bounding box | 104,000 to 110,000 um2 | 109,860 um2 (406.08 x 270.54 um, frozen) | b5cd975, R19 floorplan |
 | Utilization of the L | 54% | 59.2% on the final layout, fillers and decaps aside (`scripts/check_floorplan.py`), over the 5-point tolerance | dc367ef, R16 whole sign-off |
